@@ -1,0 +1,354 @@
+DMU specification
+=================
+
+The DMU is the demura engine of the timing controller of a 4K 120 Hz OLED
+monitor. It takes one pixel each core cycle, corrects each subpixel for the
+mobility and threshold of its drive transistor, and returns three
+source-driver codes exactly 48 core cycles later. The block is one flat level
+named ``dmu`` in ASAP7, with six ``fakeram7_256x256`` SRAMs and about 50,000
+standard cells, closed at 1.188 GHz.
+
+This document is the specification. The ports, registers and the outcome of
+every conflict are listed in the interface description (DMU interface), and
+the reference model in ``model/`` follows this text bit for bit.
+
+Clocks and modes
+----------------
+
+========== =================================== ==============================
+Name       Kind                                Value
+========== =================================== ==============================
+clk        core clock                          841.8 ps (1.188 GHz)
+axi_clk    AXI4-Lite clock                     1683.6 ps (594 MHz)
+rst_n      core reset, active low              synchronized on ``clk``
+axi_rst_n  AXI reset, active low               synchronized on ``axi_clk``
+func       mode                                both clocks at speed
+shift      mode                                ``scan_en`` high, 10 ns clocks
+========== =================================== ==============================
+
+Both clocks come from one source outside the block. Every rising edge of
+``axi_clk`` is aligned with a rising edge of ``clk``, so paths between the two
+domains are timed as synchronous paths and no synchronizer is used between
+them. All configuration state, the tables included, is held on ``clk``. Only
+the AXI4-Lite protocol state is on ``axi_clk``.
+
+No flop has an asynchronous reset, because the ASAP7 scan flop has none. Each
+reset input is sampled by two plain flops in its own domain, and the result is
+used as a synchronous reset.
+
+Data path
+---------
+
+Each of the three color lanes computes, for its color, the pixel's 10-bit code
+``c`` and the subpixel's compensation term (mobility code ``m``, 8 bits
+unsigned, and offset ``o``, 8 bits two's complement):
+
+1. Inverse gamma. ``GAMMA_KNOTS`` (``K``) knots ``g[0..K-1]`` of 16 bits
+   split the codes into ``K-1`` segments of ``W = 1024/(K-1)`` codes. With
+   ``s = c / W`` and ``f = c mod W``::
+
+     I = g[s] + floor((g[s+1] - g[s]) * f / W)
+
+   The difference is signed and the division rounds toward minus infinity, so
+   ``I`` always lies between the two knots and fits in 16 bits. ``K`` is 17,
+   33 or 65. The knots are stored already scaled by the color's drive
+   constant.
+
+2. Mobility divide, a truncating division to a 24-bit quotient::
+
+     q = floor(I * 2^15 / (128 + m))
+
+   The largest quotient (``I`` = 65535, ``m`` = 0) is 16,776,960, so ``q``
+   never saturates.
+
+3. Square root, ``v = floor(sqrt(q))``, 12 bits, in mV.
+
+4. Threshold. ``u = v + vth + 4*o``, where ``vth`` is the color's 13-bit
+   nominal threshold. ``u`` is saturated to 0 .. 8191.
+
+5. Voltage to code. The 17 taps ``t[0..16]`` (13 bits) are the source
+   driver's voltages at codes 0, 64, .., 1024. The result is computed in this
+   order:
+
+   * if ``u < t[0]``, the code is 0;
+   * else if ``u >= t[16]``, the code is 1023;
+   * else ``k`` is the number of taps ``t[1..15]`` that are at most ``u``,
+     ``e = max(u - t[k], 0)``, and::
+
+       code = min(64*k + ((e * M[k] + R[k]) >> S[k]), 1023)
+
+     where ``M[k]`` (22 bits) and ``S[k]`` (5 bits) are the stored reciprocal
+     of segment ``k``, ``R[k] = 2^(S[k]-1)`` for ``S[k] > 0`` and 0 for
+     ``S[k] = 0``. The sum is formed at full width before the clamp.
+
+   Software writes, for ``d = t[k+1] - t[k] >= 1``::
+
+     S[k] = bitlength(d) + 14
+     M[k] = ceil(2^(S[k]+6) / d)
+
+   With these values the offset equals ``floor(64*e/d + 1/2)`` exactly for
+   every ``d`` from 1 to 8191 and every ``e`` from 0 to ``d-1``. The model's
+   self-test checks all of these 33.5 million cases. So the code rounds to
+   nearest and never falls as ``u`` rises within a segment or across a tap.
+
+   Taps need not rise. Where they don't, the three rules above still give the
+   result: ``k`` is a count, not a search, and ``e`` is clamped at 0.
+
+When the pixel's bypass bit is set, the input code passes through the same 48
+stages unchanged. When ``pix_in_de`` is low the output codes are 0.
+
+Neutral terms are ``m`` = 128 and ``o`` = 0. With them ``q = 128*I``.
+
+Stage plan
+----------
+
+Every register stage below advances on every ``clk`` edge. There is no stall.
+A pixel sampled at the input port at edge ``n`` is on the output port after
+edge ``n+47`` and is sampled downstream at edge ``n+48``.
+
+============================================ ======= ========================
+Section                                      Stages  Registered after edge
+============================================ ======= ========================
+Input register                               1       n
+Transport to the lanes                       1       n+1
+Inverse gamma, knot select and interpolation 4       n+2 .. n+5
+Divider, two quotient bits a stage           12      n+6 .. n+17
+Square root, two result bits a stage         6       n+18 .. n+23
+Threshold sum and saturation                 1       n+24
+Segment search                               2       n+25, n+26
+Reciprocal multiply and rounding             3       n+27 .. n+29
+Code assembly and clamp                      1       n+30
+Padding delay on the 32-bit lane output      15      n+31 .. n+45
+Transport and output register                2       n+46, n+47
+============================================ ======= ========================
+
+The sum is 48. The compensation term of a pixel is registered after edge
+``n+5`` by the term select, ready for the divider.
+
+Timing tracker
+--------------
+
+The tracker looks at the input register, so it handles the pixel sampled at
+edge ``n`` at edge ``n+1``. A cycle with ``pix_in_valid`` low is an empty slot
+that changes no tracker state. For valid cycles, with ``de_prev`` and
+``vsync_prev`` the values of the previous valid cycle (0 after reset):
+
+* line start: ``de`` high and ``de_prev`` low;
+* line end: ``de`` low and ``de_prev`` high;
+* frame start: ``vsync`` high and ``vsync_prev`` low.
+
+``pix_in_hsync`` is carried by the port but not used. The line count runs
+0 .. 2159, with ``next(y) = 0`` for ``y = 2159`` and ``y+1`` otherwise. The
+tracker keeps:
+
+=========== ======================================================= ===========
+State       Update                                                  After reset
+=========== ======================================================= ===========
+``synced``  set at a frame start                                    0
+``restart`` set at a frame start, cleared at the next line start    0
+``disp``    at a line start: 0 if ``restart``, else ``next(disp)``  2159
+``fill``    while ``synced``: at a line start, ``next(disp)`` of    0
+            the new ``disp``; at a line end, ``next(next(disp))``
+``x``       at a line start 0, then +1 at each valid pixel with     0
+            ``de`` high, saturating at 4095
+``vblank``  see Configuration                                       0
+=========== ======================================================= ===========
+
+A frame start and a line start in one valid cycle are handled in that order,
+so the line is line 0. A pixel's column is ``x`` as it stands for that pixel: 0
+for the pixel that starts the line. The pixel's bypass bit is the inverse of
+``CTRL.ENABLE`` as it stands before the edge that handles the pixel.
+
+Compensation store
+------------------
+
+Each color has two SRAMs. Line ``y`` is always held in bank ``y mod 2``. A term
+is 16 bits, ``m`` in bits 7:0 and ``o`` in bits 15:8. Subpixel ``x`` is word
+``x >> 4``, bits ``16*(x mod 16) +: 16``. Words 240 to 255 are never used.
+
+Each bank has a line number and a complete bit. A bank is complete when it has
+received all 720 beats of its line in order, so that all three colors' banks
+of that parity hold the line.
+
+Fill port
+~~~~~~~~~
+
+The port holds one beat. ``comp_wr_ready`` is a register output: it is high
+when the holding register is empty and the core is out of reset, and it falls
+in the cycle after a beat is taken. A beat is taken at an edge where
+``comp_wr_valid`` and ``comp_wr_ready`` are both high. So the port takes at
+most one beat every two cycles, 1,440 cycles for a line's 720 beats, against a
+4,400-cycle line.
+
+At each edge where the holding register is full, the held beat is handled
+against ``fill`` and the beat counter ``count`` of the fill line, as they
+stood before the edge:
+
+* line = ``fill``, ``count`` < 720 and ``comp_wr_last`` equal to
+  (``count`` = 719): the beat is written to word ``count mod 240`` of color
+  ``count / 240`` in bank ``fill mod 2``, and ``count`` rises by one. At
+  ``count`` = 719 the bank is marked complete with line ``fill``;
+* line = ``fill`` otherwise (a misplaced ``last``, or a beat after the line
+  is complete): the beat is dropped, the drop flag is set, and ``count`` is
+  set to 720 without completing the bank, so the line is never complete;
+* line = ``next(fill)``: the beat stays held, with ready low, until ``fill``
+  moves on to it;
+* any other line: the beat is dropped and the drop flag is set.
+
+When ``fill`` changes to another value, ``count`` becomes 0 and the bank
+``fill mod 2`` takes the new line number and loses its complete bit. If a
+beat completes that same bank at the same edge, the change wins.
+
+Before the first frame start after a reset ``fill`` is 0, so the decompressor
+can fill line 0 during the first vertical blanking.
+
+A written beat reaches the SRAM one edge after it is handled: the handling
+edge loads the macro's input register and the shared write-data register,
+and the macro writes at the next edge.
+
+Reading the terms
+~~~~~~~~~~~~~~~~~
+
+At a line start the tracker decides whether the line uses its stored terms.
+It does when all of these hold, as they stood before the edge that handles
+the line start: ``synced`` (after the frame start, if any, handled at the same
+edge), ``CTRL.ENABLE`` set, ``CTRL.TERMS_OFF`` clear, and bank ``disp mod 2``
+of the new ``disp`` holds line ``disp`` and is complete. Otherwise the whole
+line uses neutral terms. If only the last condition fails, the underrun flag
+is set.
+
+Within a line that uses its terms, the pixel at column ``x`` with ``x`` a
+multiple of 16 and below 3,840 reads word ``x >> 4`` of each color's bank.
+The read is requested at the edge that handles the pixel, loads the macro's
+input register, is performed by the macro at the next edge, and the word
+register loads at the edge after that. The word register loads only in the
+cycle after a read, because the macro returns unknown data after a cycle with
+``ce_in`` low. Pixels at column 3,840 and beyond use neutral terms and set the
+line-overrun flag. Pixels with ``de`` low carry neutral terms.
+
+A read and a write never meet on one macro: reads go to bank ``disp mod 2``
+while writes go to bank ``fill mod 2``, which differs from it during a line,
+and a line start reads a bank only when it is complete, after which it takes
+no more writes. The testbench asserts this at every macro.
+
+Configuration
+-------------
+
+All tables are flops on ``clk`` behind the AXI4-Lite slave. Per color there
+are ``K`` knots (16 bits), 17 taps (13 bits), 16 reciprocals (22-bit ``M`` and
+5-bit ``S``) and a threshold (13 bits). Each table register has its own clock
+gate, enabled by its write strobe.
+
+The vertical-blanking window opens once ``pix_in_de`` has been low for 1,024
+consecutive valid cycles and closes at the next valid pixel with ``de`` high.
+The tracker counts valid cycles with ``de`` low, saturating at 1,024, clears
+the count at a valid cycle with ``de`` high, and sets ``vblank`` when the count
+reaches 1,024. A write to a table or to CTRL is accepted at edge ``t`` only if
+``vblank`` is set and the input register does not hold a valid pixel with
+``de`` high, both before edge ``t``. An accepted write applies to every pixel
+sampled at edge ``t`` or later. A refused write changes nothing, answers
+SLVERR and sets the refused flag. STATUS can be cleared at any time, and every
+register can be read at any time.
+
+After a core reset the window is closed until 1,024 blank cycles have been
+seen, and CTRL is 0, so the codes bypass the correction.
+
+Registers
+~~~~~~~~~
+
+The register map is in the DMU interface description. In short: CTRL at
+0x000, STATUS at 0x004 (write one to clear), INFO at 0x008, POSITION at 0x00C,
+and the tables of color ``c`` (0 red, 1 green, 2 blue) at
+``0x400*(c+1)``: knots from +0x000, taps from +0x200, reciprocals from
++0x280 and the threshold at +0x2C0, one 32-bit word each.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+All slave outputs are registers. The slave holds at most one write address,
+one write data and one read address. Once a write's address and data are both
+held, or a read's address is held, the slave raises a request level to the
+core with the access. The core detects the rising edge on ``clk``, acts once,
+and raises an acknowledge level with the response and read data, which it
+holds until the request falls. When a write and a read are both held, the
+write goes first. A write whose ``s_axi_wstrb`` is not 0xF changes nothing and
+answers SLVERR.
+
+Resets
+------
+
+Each reset is sampled by two plain flops in its own domain. The core reset
+then runs a five-flop shift register, ``r0`` to ``r4``, on ``clk``. The logic
+behind the ports is reset while ``r2`` is high. ``comp_wr_ready`` is held low
+and the core refuses AXI accesses while any of ``r0`` to ``r4`` is high. So the
+ports stop accepting two cycles (one ``axi_clk`` cycle) before the logic is
+reset, and accept again two cycles after it leaves reset.
+
+A core reset clears CTRL (so the codes bypass the correction), STATUS, the
+banks' line numbers and complete bits, the fill port, the tracker and the
+handshake state on the core side. It leaves the tables as they were. The pixel
+pipeline's valid, data enable and data bits, the word registers and the sense
+stages have no reset. They keep flowing and flush in 48 and 2 cycles. An AXI
+access in flight when a core reset starts completes with SLVERR and changes
+nothing.
+
+An AXI reset clears only the slave's state. The request level that it drops
+ends the handshake on the core side too. A write whose request the core has
+already acted on takes effect even though its response is lost.
+
+============ ==================================================== ============
+Reset        Minimum length                                       Why
+============ ==================================================== ============
+``rst_n``    64 ``clk`` cycles, with ``clk`` and ``axi_clk``       flushes the
+             running and the inputs driven                        48-stage
+                                                                  pipeline
+``axi_rst_n`` 8 ``axi_clk`` cycles                                 clears the
+                                                                  handshake
+============ ==================================================== ============
+
+Sense pass-through
+------------------
+
+``sense_in_valid`` and ``sense_in_data`` are registered twice on ``clk`` and
+leave on ``sense_out_``. The data registers load only when valid is high, so
+the output data holds its last value while valid is low. The stages have no
+reset. The bus has nothing to do with the rest of the block.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as tall, sized so that the six
+SRAMs and the synthesized cells fill 54% of the core. The outline is fixed at
+RTL freeze.
+
+The SRAMs form three columns, one per color. In each column the two banks are
+stacked with a 1 um gap under a placement blockage, bank 0 at the bottom in
+R180 and bank 1 above it in MY, both with their pins on the east side. Each
+column is 33.25 um wide and 169 um tall, flush with the core's south edge.
+From west to east the core holds a control strip (input registers, AXI slave,
+reset synchronizers, tracker), then for each color its SRAM column and its
+lane region. The output padding and output registers sit at the east edge.
+
+The sense bus runs in a corridor about 30 um wide along the west side of the
+blue column, from the south pins to the north pins, on M5 and M7. Its first
+stage is placed by the south edge and its second by the north edge. The
+compensation write pins are on the north edge above the red and green
+columns.
+
+Signals use M1 to M7. The supply mesh is on M8 and M9, with the block's supply
+pins on M9, joined to the M1 and M2 rails by M5 and M6 straps.
+
+Clocks, scan and Vt
+-------------------
+
+The ``clk`` trunk enters from the west edge and ends in the green lane region
+at mid-height, clear of the SRAM columns. The SRAM clock pins are joined to
+the register tree after the tree is built. The ``axi_clk`` tree is built to
+the ``clk`` tree's insertion delay at the crossing registers, within about
+30 ps. Clock gates are ICG cells with their scan enable on ``scan_en``.
+
+Every flop except the reset synchronizers' is on a scan chain: 16 chains on
+``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
+
+SLVT is at most 25% of the cells. The leakage-recovery ECO swaps cells on the
+routed database to reach RVT at least 30% with SLVT still at most 25%.
