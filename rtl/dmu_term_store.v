@@ -1,0 +1,125 @@
+// Compensation term store
+
+module dmu_term_store (
+  input          clk,
+  input          scan_en,
+  input          read_enable,
+  input          read_bank,
+  input  [7:0]   read_address,
+  input          write_enable,
+  input          write_bank,
+  input  [7:0]   write_address,
+  input  [255:0] write_data,
+  input          term_neutral,
+  input  [3:0]   term_index,
+  output [7:0]   mobility,
+  output [7:0]   offset
+);
+
+  localparam NEUTRAL_TERM = 16'h0080;
+
+  reg bank0_enable;
+  reg bank0_write;
+  reg [7:0] bank0_address;
+  reg bank1_enable;
+  reg bank1_write;
+  reg [7:0] bank1_address;
+  wire [255:0] bank0_data;
+  wire [255:0] bank1_data;
+
+  // Load each macro's input register
+  // A write takes the macro over a read. The fill rules keep writes off the bank that a line reads.
+  wire bank0_read = read_enable & ~read_bank;
+  wire bank1_read = read_enable & read_bank;
+  wire bank0_written = write_enable & ~write_bank;
+  wire bank1_written = write_enable & write_bank;
+
+  always @(posedge clk) begin
+    bank0_enable <= bank0_read | bank0_written;
+    bank0_write <= bank0_written;
+    bank0_address <= bank0_written ? write_address : read_address;
+    bank1_enable <= bank1_read | bank1_written;
+    bank1_write <= bank1_written;
+    bank1_address <= bank1_written ? write_address : read_address;
+  end
+
+  dmu_sram u_bank0 (
+    .clk(clk),
+    .chip_enable(bank0_enable),
+    .write_enable(bank0_write),
+    .address(bank0_address),
+    .write_data(write_data),
+    .read_data(bank0_data)
+  );
+
+  dmu_sram u_bank1 (
+    .clk(clk),
+    .chip_enable(bank1_enable),
+    .write_enable(bank1_write),
+    .address(bank1_address),
+    .write_data(write_data),
+    .read_data(bank1_data)
+  );
+
+  // Note which bank returns a word
+  reg word_ready;
+  reg word_bank;
+
+  always @(posedge clk) begin
+    word_ready <= (bank0_enable & ~bank0_write) | (bank1_enable & ~bank1_write);
+    word_bank <= bank1_enable & ~bank1_write;
+  end
+
+  // Load the word register only in the cycle after a read
+  wire [255:0] bank_word = word_bank ? bank1_data : bank0_data;
+  wire [255:0] word;
+
+  dmu_gated_register #(
+    .WIDTH(256)
+  ) u_word (
+    .clk(clk),
+    .enable(word_ready),
+    .test_enable(scan_en),
+    .data_in(bank_word),
+    .data_out(word)
+  );
+
+  // Carry the select index beside the read
+  reg lane_neutral;
+  reg [3:0] lane_index;
+  reg word_neutral;
+  reg [3:0] word_index;
+
+  always @(posedge clk) begin
+    lane_neutral <= term_neutral;
+    lane_index <= term_index;
+    word_neutral <= lane_neutral;
+    word_index <= lane_index;
+  end
+
+  // Select a group of four terms
+  reg [63:0] group;
+  reg group_neutral;
+  reg [1:0] group_index;
+
+  always @(posedge clk) begin
+    group <= word[64*word_index[3:2] +: 64];
+    group_neutral <= word_neutral;
+    group_index <= word_index[1:0];
+  end
+
+  // Select the term
+  reg [15:0] term;
+
+  always @(posedge clk) begin
+    if (group_neutral) begin
+      term <= NEUTRAL_TERM;
+    end else begin
+      term <= group[16*group_index +: 16];
+    end
+  end
+
+  assign mobility = term[7:0];
+  assign offset = term[15:8];
+
+endmodule

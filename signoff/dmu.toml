@@ -1,0 +1,53 @@
+include = "signoff/dmu.limits.toml"
+design = "design.json"
+patience = 4
+
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/dmu_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/dmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/dmu_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+reason = "each reset enters a two-flop synchronizer in its own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_in_hsync"]
+reason = "the timing generator delays its own syncs, so hsync is carried by the port and not used"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has these bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "no register has read data bits 31:29, and the slave answers only OKAY and SLVERR"
