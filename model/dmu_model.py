@@ -2,7 +2,7 @@
 
 import math
 
-GAMMA_KNOTS = 33
+GAMMA_KNOTS = 17
 
 COLORS = 3
 LINE_COUNT = 2160

@@ -1,7 +1,7 @@
 // Demura engine
 
 module dmu #(
-  parameter GAMMA_KNOTS = 33
+  parameter GAMMA_KNOTS = 17
 ) (
   input          clk,
   input          axi_clk,

@@ -1,7 +1,7 @@
 // Color datapath
 
 module dmu_color #(
-  parameter GAMMA_KNOTS = 33
+  parameter GAMMA_KNOTS = 17
 ) (
   input                       clk,
   input                       scan_en,

@@ -1,7 +1,7 @@
 // Lane tables of one color
 
 module dmu_color_tables #(
-  parameter GAMMA_KNOTS = 33,
+  parameter GAMMA_KNOTS = 17,
   parameter SLOTS = 33
 ) (
   input                         clk,

@@ -1,7 +1,7 @@
 // Configuration registers and tables
 
 module dmu_config #(
-  parameter GAMMA_KNOTS = 33
+  parameter GAMMA_KNOTS = 17
 ) (
   input                             clk,
   input                             scan_en,

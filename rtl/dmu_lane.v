@@ -1,7 +1,7 @@
 // Color lane
 
 module dmu_lane #(
-  parameter GAMMA_KNOTS = 33
+  parameter GAMMA_KNOTS = 17
 ) (
   input                       clk,
   input  [9:0]                code_in,
