@@ -109,18 +109,20 @@ Addresses are bytes, and bits 1:0 are ignored. The slave serves one access at
 a time. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high
 while the slave can hold that channel's beat.
 
+The first row that applies gives the outcome.
+
 =============================================== ========= =======================
 Case                                            Response  Effect
 =============================================== ========= =======================
-read of a mapped address                        OKAY      data as below
-read of an unmapped address                     SLVERR    data 0
-write to CTRL or a table, window open           OKAY      written
-write to CTRL or a table, window closed         SLVERR    none; REFUSED set
-write to STATUS                                 OKAY      ones clear flags
-write to INFO or POSITION                       SLVERR    none
-write to an unmapped address                    SLVERR    none
 write with ``s_axi_wstrb`` other than 0xF       SLVERR    none
 any access while the core is in reset           SLVERR    none, data 0
+read of a mapped address                        OKAY      data as below
+read of an unmapped address                     SLVERR    data 0
+write to an unmapped address                    SLVERR    none
+write to INFO or POSITION                       SLVERR    none
+write to STATUS                                 OKAY      ones clear flags
+write to CTRL or a table, window closed         SLVERR    none; REFUSED set
+write to CTRL or a table, window open           OKAY      written
 =============================================== ========= =======================
 
 When a write and a read are both held, the write is served first. A core

@@ -61,7 +61,12 @@ unsigned, and offset ``o``, 8 bits two's complement):
    The largest quotient (``I`` = 65535, ``m`` = 0) is 16,776,960, so ``q``
    never saturates.
 
-3. Square root, ``v = floor(sqrt(q))``, 12 bits, in mV.
+   The divider is a radix-4 restoring divider: each stage makes three trial
+   subtractions side by side and keeps the two quotient bits that two
+   restoring steps in series would give.
+
+3. Square root, ``v = floor(sqrt(q))``, 12 bits, in mV, by a restoring digit
+   recurrence built the same way, two result bits a stage.
 
 4. Threshold. ``u = v + vth + 4*o``, where ``vth`` is the color's 13-bit
    nominal threshold. ``u`` is saturated to 0 .. 8191.
@@ -292,6 +297,10 @@ stages have no reset. They keep flowing and flush in 48 and 2 cycles. An AXI
 access in flight when a core reset starts completes with SLVERR and changes
 nothing.
 
+A pixel handled at the edge where the logic reset takes effect is handled with
+the state before that edge, like any other pixel: it reads CTRL and its terms
+as they stood. Flags that it would set are cleared by the reset.
+
 An AXI reset clears only the slave's state. The request level that it drops
 ends the handshake on the core side too. A write whose request the core has
 already acted on takes effect even though its response is lost.
@@ -352,3 +361,11 @@ Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 
 SLVT is at most 25% of the cells. The leakage-recovery ECO swaps cells on the
 routed database to reach RVT at least 30% with SLVT still at most 25%.
+
+Size
+----
+
+``GAMMA_KNOTS`` sets the size most. The first synthesis at the slow corner,
+with the six SRAMs, gave 53,924 cells with 33 knots and 49,185 cells with 17
+knots. 17 comes nearest the planned 50,000 cells, so ``GAMMA_KNOTS`` is 17 and
+each segment is 64 codes wide. Throughput does not depend on it.
