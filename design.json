@@ -82,8 +82,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "flow/dmu_func.sdc",
-   "flow/dmu_shift.sdc"
+   "flow/dmu_func.sdc"
   ]
  },
  "goal": null,

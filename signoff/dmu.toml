@@ -27,6 +27,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
 
+# Ports that the specification leaves open
+# The scan ports are idle in functional mode and get the pixel output budget.
+# In shift mode every port keeps its functional budget, and the scan ports
+# get 40% of the 10 ns period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "comp_wr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "sense_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "sense_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.840]
+output_ns = [0.0, 0.840]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -1,0 +1,104 @@
+# DMU implementation
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/dmu/base
+REPORTS := $(BUILD)/reports/asap7/dmu/base
+
+# RTL sources in the order that design.json gives
+RTL_FILES := $(abspath $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# Keep DFFHQx4 out of synthesis, because it has no scan twin. The platform
+# sets this list itself, so only the command line can extend it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' \
+  DMU_FLOW_DIR=$(CURDIR)/flow DMU_BUILD_DIR=$(CURDIR)/$(BUILD) DMU_VERILOG_FILES='$(RTL_FILES)'
+
+PYTHON_EXE ?= python3
+
+# Stage inputs, hashed by content
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk flow/dmu_flow.sdc flow/dmu_func.sdc
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/names.tcl flow/layout.tcl flow/pins.tcl flow/macros.tcl \
+  flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/place.mk flow/names.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
+REPORT_INPUTS := flow/report_place.tcl flow/picture.py flow/dmu_func.sdc
+
+.PHONY: all synth floorplan place report ci-place check-floorplan early four-state scan-shift ci clean FORCE
+all: report
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+place: $(STAMPS)/place
+report: $(STAMPS)/report
+
+# Rewrite a stage's hash file only when its inputs' content changed, so that
+# dates alone never rerun a stage
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(DONT_USE)'; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# Synthesis
+$(STAMPS)/synth: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/dmu_synth.v
+	touch $@
+
+# Floorplan, SRAM columns, pins, taps, power grid and scan swap
+$(STAMPS)/floorplan: $(STAMPS)/synth $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement, scan stitch, repair and detailed placement
+$(STAMPS)/place: $(STAMPS)/floorplan $(STAMPS)/place.hash
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	touch $@
+
+# Timing, density and picture of the placed design
+$(STAMPS)/report: $(STAMPS)/place $(STAMPS)/report.hash
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/placed_boxes.txt $(BUILD)/placed.png
+	touch $@
+
+# Checks of the placed design for CI: placement, macros and supplies, then
+# the constraints of the flow and of each mode. In the shift mode OpenSTA
+# passes no clock through the gates (their SE is held at 1), so only the
+# names are checked there.
+CHECK_SDC = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_sdc.tcl
+ci-place: $(STAMPS)/place
+	status=0; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place || status=1; \
+	$(CHECK_SDC) RUN_LOG_NAME_STEM=check_flow DMU_CHECK_SDC=$(CURDIR)/flow/dmu_flow.sdc DMU_CHECK_SETUP=1 || status=1; \
+	$(CHECK_SDC) RUN_LOG_NAME_STEM=check_func DMU_CHECK_SDC=$(CURDIR)/flow/dmu_func.sdc DMU_CHECK_SETUP=1 || status=1; \
+	$(CHECK_SDC) RUN_LOG_NAME_STEM=check_shift DMU_CHECK_SDC=$(CURDIR)/flow/dmu_shift.sdc DMU_CHECK_SETUP=0 || status=1; \
+	exit $$status
+
+check-floorplan: $(STAMPS)/place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early: $(STAMPS)/place
+	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+# Own simulations
+four-state:
+	python3 scripts/four_state.py
+
+scan-shift: $(STAMPS)/place
+	python3 scripts/scan_shift.py $(RESULTS)/3_place.odb
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,73 @@
+# DMU scan shift mode
+
+# Clocks at the 100 MHz shift rate, rising edges aligned
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Hold scan_en high, because this mode only shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# On-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# The SRAMs have only a typical view, so they take a wider derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+source /opt/signoff/sdc.tcl
+
+# clk: scan chains 0 to 15, given 40% of the shift period
+set core [at_mean_arrival clk]
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 4000 $chain_inputs
+set_input_delay {*}$core -min 0 $chain_inputs
+set_output_delay {*}$core -max 4000 $chain_outputs
+set_output_delay {*}$core -min 0 $chain_outputs
+
+# clk: functional ports at their functional budgets
+set_input_delay {*}$core -max 340 [get_ports pix_in_*]
+set_input_delay {*}$core -min 0 [get_ports pix_in_*]
+set_output_delay {*}$core -max 420 [get_ports pix_out_*]
+set_output_delay {*}$core -min 0 [get_ports pix_out_*]
+set_input_delay {*}$core -max 380 [get_ports {comp_wr_valid comp_wr_last comp_wr_line* comp_wr_data*}]
+set_input_delay {*}$core -min 0 [get_ports {comp_wr_valid comp_wr_last comp_wr_line* comp_wr_data*}]
+set_output_delay {*}$core -max 380 [get_ports comp_wr_ready]
+set_output_delay {*}$core -min 0 [get_ports comp_wr_ready]
+set_input_delay {*}$core -max 460 [get_ports sense_in_*]
+set_input_delay {*}$core -min 0 [get_ports sense_in_*]
+set_output_delay {*}$core -max 460 [get_ports sense_out_*]
+set_output_delay {*}$core -min 0 [get_ports sense_out_*]
+
+# axi_clk: scan chain 16
+set bus [at_mean_arrival axi_clk]
+set_input_delay {*}$bus -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$bus -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[16]}]
+
+# axi_clk: AXI4-Lite slave at its functional budget
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$bus -max 840 $axi_inputs
+set_input_delay {*}$bus -min 0 $axi_inputs
+set_output_delay {*}$bus -max 840 $axi_outputs
+set_output_delay {*}$bus -min 0 $axi_outputs
+
+# Resets
+# Each reset enters a two-flop synchronizer in its own domain, so it is
+# asynchronous. Bound its wire to the functional period of that clock and
+# drop its hold check.
+set_max_delay -ignore_clock_latency 841.8 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1683.6 -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports axi_rst_n]

@@ -1,0 +1,30 @@
+# DMU power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh with
+# the block's supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the M5 straps to the M8 mesh, which crosses them, through stacked vias.
+# Space the cuts as the rule deck asks (V6 at 45 nm, V8 as for wide wires),
+# because pdngen's default arrays break both.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMs: their M4 supply straps are joined from the M5 straps above them
+define_pdn_grid -name sram -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}

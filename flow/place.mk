@@ -1,0 +1,9 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(DMU_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(DMU_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DMU_FLOW_DIR)/place_finish.tcl
