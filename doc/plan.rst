@@ -305,15 +305,18 @@ An AXI reset clears only the slave's state. The request level that it drops
 ends the handshake on the core side too. A write whose request the core has
 already acted on takes effect even though its response is lost.
 
-============ ==================================================== ============
-Reset        Minimum length                                       Why
-============ ==================================================== ============
-``rst_n``    64 ``clk`` cycles, with ``clk`` and ``axi_clk``       flushes the
-             running and the inputs driven                        48-stage
-                                                                  pipeline
-``axi_rst_n`` 8 ``axi_clk`` cycles                                 clears the
-                                                                  handshake
-============ ==================================================== ============
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Why
+   * - ``rst_n``
+     - 64 ``clk`` cycles, with ``clk`` and ``axi_clk`` running and the inputs driven
+     - flushes the 48-stage pipeline and the handshakes
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - clears the AXI handshake
 
 Sense pass-through
 ------------------
