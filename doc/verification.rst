@@ -1,0 +1,102 @@
+DMU verification
+================
+
+The reference model in ``model/dmu_model.py`` follows the DMU specification
+cycle for cycle. ``model/make_cases.py`` writes one set of golden vectors for
+each run of the testbench into ``tests/cases/``. The testbench ``tb/dmu_tb.sv``
+replays each set, checks every output pixel and ``comp_wr_ready`` in every
+cycle, and checks each AXI response and read datum. It is written from the
+specification and does not look inside the design.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - What it covers
+   * - workload
+     - 33,276
+     - six full 4,400-cycle lines with terms, tables loaded in blanking, bank
+       refills with new data, and the figures ``pixels_per_cycle`` and
+       ``latency_cycles``
+   * - fill
+     - 39,340
+     - the decompressor starting in blanking, mid-frame and one line late, a
+       short line, a misplaced ``comp_wr_last``, and the change of ``fill``
+       that wins over a completing beat
+   * - edges
+     - 29,786
+     - beat 719 handled from 6 cycles before to 4 cycles after the end of a
+       line
+   * - window
+     - 32,264
+     - table writes at every offset from 4 to 12 and at 16 cycles before both
+       edges of the vertical-blanking window, and a new value inside it
+   * - axi
+     - 20,548
+     - read-back of every register, unmapped and read-only addresses, short
+       strobes, write-one-to-clear, back-to-back accesses from both ``clk``
+       phases, and write before read
+   * - resets
+     - 22,258
+     - each reset alone and both together, a core reset in mid-line, an AXI
+       reset at each cycle of a write, and an access in the first cycle after
+       each reset
+   * - reset_sweep
+     - 34,141
+     - a core reset at each cycle of a beat burst and of a table write
+   * - arith
+     - 35,888
+     - extreme values of every lane step and segment widths from 1 to 8,191
+   * - random
+     - 49,733
+     - empty slots, a frame start in mid-line, a bypass frame, and a line
+       count that wraps past 2159
+
+The nine runs take about 20 s together on the RTL in Verilator. The model's
+self-test checks the reciprocal formula against exact rounding for all
+33,550,336 pairs of segment width and offset.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`` on
+commit ``fd65ce1`` passed coverage and mutants. Two mutants survived:
+
+* ``u_red.u_store.bank1_write`` stuck at 1 at the macro's ``we_in``. Every read
+  of that bank then also writes the stale write-data register into the word
+  it reads. The macro returns the old word on a read, and a bank is always
+  refilled before any of its words is read again, because every change of the
+  fill line clears the bank's complete bit. No input sequence shows it at the
+  ports.
+* ``u_config.capture`` stuck at 1 as the load enable of ``command_write``. The
+  AXI side holds the request's direction for as long as the request is high,
+  so the register takes the same value on every load while it is used.
+
+Neither can be shown at the ports, so no test catches them. They stand here as
+survivors.
+
+Gaps
+----
+
+These are known weaknesses of the bench. Each is a place where the bench
+accepts more than the specification allows.
+
+* The specification fixes no AXI latency, so a write issued while the window
+  opens or closes may be answered either way. The bench then requires only
+  that STATUS.REFUSED and the pixels agree with the response, and writes the
+  same value in those cases. A window that opens one blank cycle early passes
+  the bench.
+* The rule that a flag set at the same edge as a write of one to it stays set
+  is not tested, for the same reason.
+* The codes of the one pixel handled at the edge where a core reset takes
+  effect are not compared. Valid and data enable are.
+* The bench cannot see inside the design, so it does not assert that no macro
+  sees a read and a write in the same cycle. The model stops with an error if
+  any stimulus would cause one, and a collision in the design would show as
+  wrong codes.
+* The four-state run drives blanking only, so its check of the output codes
+  shows only that the output select is known.
