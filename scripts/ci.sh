@@ -38,7 +38,7 @@ verdict() {
 mkdir -p build/ci
 
 step model-selftest python3 model/selftest.py
-step signoff-function verdict build/ci/function.log run signoff/dmu.toml --only lock,design,bench,mutants --out build/ci/function -j 4
+step signoff-function verdict build/ci/function.log run signoff/dmu.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 4
 step place make ci-place
 step floorplan-check make check-floorplan
 step signoff-early verdict build/ci/early.log run signoff/dmu.toml --early build/flow/placed.odb --out build/ci/early -j 8

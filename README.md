@@ -69,9 +69,9 @@ Run the tests as CI does:
     make ci
 
 This runs the model's self-test, the function checks of `signoff`
-(lock, design, bench, mutants), the flow through placement with its checks,
-the floorplan check and the early sign-off. It takes about 30 minutes on 8
-cores.
+(lock, design, bench, coverage, mutants), the flow through placement with its
+checks, the floorplan check and the early sign-off. A run in a fresh clone
+took about 17 minutes on this 15-core machine, 11 of them in the flow.
 
 Other targets:
 
