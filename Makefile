@@ -17,10 +17,14 @@ RTL_FILES := $(abspath $(shell python3 -c 'import json; print(" ".join(json.load
 # sets this list itself, so only the command line can extend it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' \
   DMU_FLOW_DIR=$(CURDIR)/flow DMU_BUILD_DIR=$(CURDIR)/$(BUILD) DMU_VERILOG_FILES='$(RTL_FILES)'
+
+# Settings through placement, and those of the stages after it, which add
+# the second corner
+ORFS = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+ORFS_ROUTE = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk
 
 PYTHON_EXE ?= python3
 
@@ -30,14 +34,24 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/names.tcl flow/layout.tcl flow/pins.t
   flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/names.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 REPORT_INPUTS := flow/report_place.tcl flow/picture.py flow/dmu_func.sdc
+CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing_summary.tcl \
+  flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
+GROUTE_INPUTS := flow/route.mk flow/groute_finish.tcl
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
+  flow/timing_summary.tcl flow/dmu_func.sdc
 
-.PHONY: all synth floorplan place report ci-place check-floorplan early four-state scan-shift ci clean FORCE
-all: report
+.PHONY: all synth floorplan place report cts groute route final ci-place check-floorplan early four-state scan-shift ci clean FORCE
+all: report final
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
 report: $(STAMPS)/report
+cts: $(STAMPS)/cts
+groute: $(STAMPS)/groute
+route: $(STAMPS)/route
+final: $(STAMPS)/final
 
 # Rewrite a stage's hash file only when its inputs' content changed, so that
 # dates alone never rerun a stage
@@ -68,6 +82,31 @@ $(STAMPS)/place: $(STAMPS)/floorplan $(STAMPS)/place.hash
 $(STAMPS)/report: $(STAMPS)/place $(STAMPS)/report.hash
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/placed_boxes.txt $(BUILD)/placed.png
+	touch $@
+
+# Clock trees, SRAM clock pins and repair at both corners
+$(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.hash
+	$(ORFS_ROUTE) do-cts
+	touch $@
+
+# Global route and repair on its parasitics
+$(STAMPS)/groute: $(STAMPS)/cts $(STAMPS)/groute.hash
+	$(ORFS_ROUTE) do-5_1_grt
+	touch $@
+
+# Detailed route and filler cells
+$(STAMPS)/route: $(STAMPS)/groute $(STAMPS)/route.hash
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, GDS, timing on extracted parasitics and layout picture
+$(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.hash
+	$(ORFS_ROUTE) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/routed.png
+	$(PYTHON_EXE) flow/clock_picture.py $(BUILD)/clock_lines.txt $(BUILD)/clock_tree.png
 	touch $@
 
 # Checks of the placed design for CI: placement, macros and supplies, then

@@ -1,0 +1,14 @@
+# Clock tree settings
+
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export PRE_CTS_TCL = $(DMU_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(DMU_FLOW_DIR)/cts_finish.tcl
+
+# Repair timing in the hook, after the constraints are read again against
+# the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export DMU_SDC = $(DMU_FLOW_DIR)/dmu_flow.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5

@@ -1,0 +1,5 @@
+# Final report preparation
+
+# Give the supply mesh layers the resistance of the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
