@@ -11,11 +11,14 @@ exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 
 The design is **not signed off**. The RTL, model and testbench pass, and the
 design is placed on its floorplan with timing met to within 1 ps at the slow
-corner. Clock trees, routing and the whole sign-off run are still open.
+corner. After the clock trees and global routing (run 2) the slow corner
+misses by 133.6 ps, mostly from clock skew. Detailed routing and the whole
+sign-off run are still open.
 
 ## Targets
 
-Figures come from run 1 (commit `e5ac1a0`, placement) unless noted. The bench
+Figures come from run 1 (commit `e5ac1a0`, placement) or run 2 (commit
+`cd6dbef`, clock trees and global routing), as noted. The bench
 figures come from `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
 on commit `fd65ce1`.
 
@@ -24,18 +27,18 @@ on commit `fd65ce1`.
 | Function | bit-exact against the reference model | 9 of 9 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS -1.0 ps, ideal clocks, placed | open |
-| AXI clock | 1683.6 ps | WNS +341.9 ps, ideal clocks, placed | open |
-| Hold | SS and FF | -6.1 ps at SS on two scan inputs, before hold repair | open |
+| Core clock | 841.8 ps at SS with OCV | WNS -1.0 ps with ideal clocks (run 1); -133.6 ps, TNS -4,946.5 ps after global routing (run 2) | open |
+| AXI clock | 1683.6 ps | WNS +341.9 ps with ideal clocks (run 1) | open |
+| Hold | SS and FF | -19.3 ps at SS, -11.2 ps at FF after global routing (run 2) | open |
 | Outline | 1.4:1, 54% starting utilization | 1.401, 54.1% (core 247.37 x 176.58 um) | met |
 | Pin edges | west, east, north, south as specified | floorplan check passes | met at placement |
 | Routing layers | signals M1 to M7, supply M8 and M9 | flow settings and floorplan check pass; not routed | open |
-| SLVT share | at most 25% of cells | 6.7% | met at placement |
+| SLVT share | at most 25% of cells | 6.7% (run 1), 8.9% after global routing (run 2) | met so far |
 | RVT share after the ECO | at least 30% | 62.6% before any ECO | not run |
 | Static IR drop | at most 3% a rail, 5 mW an SRAM | not measured | open |
 | Coverage | 90% lines and branches | passes (signoff coverage) | met |
 | Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 49,185 synthesized, 51,160 placed | recorded |
+| Cells | about 50,000 (estimate) | 49,185 synthesized, 51,160 placed, 65,792 after hold repair (run 2) | recorded |
 | TT leakage before and after the ECO | reported | not measured | open |
 
 ## What is closed and what is open
@@ -54,7 +57,9 @@ Closed:
 
 Open, with their rows in `signoff/pending`:
 
-- clock trees, routing, GDS and the whole sign-off run;
+- timing after the clock trees: the register tree's spread is 212.5 ps at
+  the slow corner, and static table paths cross the die (run 2 record);
+- detailed routing, GDS and the whole sign-off run;
 - IR drop, power, leakage and the Vt-recovery ECO;
 - the hand-off views.
 
