@@ -100,3 +100,37 @@ accepts more than the specification allows.
   wrong codes.
 * The four-state run drives blanking only, so its check of the output codes
   shows only that the output select is known.
+
+The project's own checks
+------------------------
+
+Each of the project's own checks was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_floorplan.tcl``
+     - a copy of the placed database with the upper green bank turned to R0
+     - fails "green orientation" and "green stack", exit status 2
+   * - ``scripts/four_state.py``
+     - ``--reset-cycles 10``
+     - ``pix_out_valid`` and ``pix_out_de`` unknown in 31 of 100 cycles, 10
+       passed and 2 failed, exit status 1
+   * - ``scripts/four_state.py``
+     - a copy of the fill port whose holding register loses its reset
+     - ``comp_wr_ready`` unknown in 94 of 100 cycles, exit status 1
+   * - ``scripts/scan_shift.py``
+     - a netlist with two links of chain 12 swapped and one flop of chain 5
+       bypassed
+     - chains 5 and 12 fail, 15 passed and 2 failed, exit status 1
+   * - ``model/selftest.py``
+     - the reciprocal shift one smaller
+     - 63 of the 33.5 million cases wrong, ``SELFTEST FAIL``, exit status 1
+
+On the current design all of them pass: the floorplan check on the placed
+database of run 1, the four-state run with 12 of 12 outputs known after the
+minimum reset (the shortest passing core reset was 47 cycles), and the scan
+shift run with 17 of 17 chains on the placed database.
