@@ -87,5 +87,16 @@ Next pass
   spread at the slow corner with this run's 212.5 ps.
 * Judge the result at global routing again before any detailed route.
 
-Detailed routing of this database was started in the same session. Its
-result is not part of this record.
+Detailed routing of this database was started on 8 threads and stopped
+during its second iteration, because it could not finish in the session. Its
+first iteration left this many markers:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 23968.
+   [INFO DRT-0267] cpu time = 07:26:11, elapsed time = 00:57:28, memory = 23930.49 (MB), peak = 25476.11 (MB)
+
+With setup 133.6 ps short, this route was started against the rule of judging
+at global routing first. The next pass repeats it only once global routing
+meets timing.

@@ -10,6 +10,7 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 1   e5ac1a0     placement -1.0 ps    -1.2 ps    -6.1 ps    0.100    n/a   7,866 + 16,758 r01-trial-place.rst
 2   cd6dbef     tree      -46.8 ps   -415.7 ps  +5.8 ps FF n/a      n/a   n/a            r02-clock-tree-groute.rst
 2   cd6dbef     groute    -133.6 ps  -4946.5 ps -19.3 ps   0        n/a   9,218 + 16,758 r02-clock-tree-groute.rst
+2   cd6dbef     droute    stopped    stopped    stopped    n/a      23968 n/a            r02-clock-tree-groute.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
-Area is standard cells plus SRAMs. Overflow is the global placer's.
+Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own after its first iteration; the run was stopped in its second.
