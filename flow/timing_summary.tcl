@@ -14,7 +14,7 @@ proc dmu_timing_summary {channel} {
         set total [expr {$total + $slack}]
       }
       if {![llength $paths]} {
-        set path [lindex [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1] 0]
+        set path [lindex [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack] 0]
         set worst [get_property $path slack]
       }
       set line [format "%-4s %-5s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" $corner $check $worst $total \
