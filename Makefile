@@ -32,7 +32,7 @@ PYTHON_EXE ?= python3
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk flow/dmu_flow.sdc flow/dmu_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/names.tcl flow/layout.tcl flow/pins.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/names.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
+PLACE_INPUTS := flow/place.mk flow/names.tcl flow/layout.tcl flow/fences.tcl flow/gp_prepare.tcl flow/gp_finish.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 REPORT_INPUTS := flow/report_place.tcl flow/picture.py flow/dmu_func.sdc
 CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing_summary.tcl \
   flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
@@ -41,7 +41,7 @@ ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
   flow/timing_summary.tcl flow/dmu_func.sdc
 
-.PHONY: all synth floorplan place report cts groute route final ci-place check-floorplan early four-state scan-shift ci clean FORCE
+.PHONY: all synth floorplan place report cts groute route final ci-place check-floorplan early signoff four-state scan-shift ci clean FORCE
 all: report final
 
 synth: $(STAMPS)/synth
@@ -125,8 +125,35 @@ ci-place: $(STAMPS)/place
 check-floorplan: $(STAMPS)/place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# Vt mix and outline of a database, and its leakage at TT. Set VT_RECOVERY=1
+# on the Vt-recovery ECO's database to apply the RVT floor.
+.PHONY: check-layout leakage
+LAYOUT_DB ?= $(BUILD)/final.odb
+VT_RECOVERY ?= 0
+LEAKAGE_REPORT ?= $(BUILD)/leakage_tt.txt
+
+check-layout: $(LAYOUT_DB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
+	  CHECK_DB=$(abspath $(LAYOUT_DB)) CHECK_VT_RECOVERY=$(VT_RECOVERY)
+
+leakage: $(LAYOUT_DB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/leakage.tcl RUN_LOG_NAME_STEM=leakage \
+	  CHECK_DB=$(abspath $(LAYOUT_DB)) LEAKAGE_REPORT=$(abspath $(LEAKAGE_REPORT))
+
 early: $(STAMPS)/place
 	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
+
+# Whole sign-off of the final database, then the project's own checks. Each
+# runs to its end, and any miss fails the target.
+signoff: final
+	status=0; \
+	signoff run signoff/dmu.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory leakage || status=1; \
+	python3 scripts/four_state.py || status=1; \
+	python3 scripts/scan_shift.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --out build/sims/scan_final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

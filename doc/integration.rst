@@ -25,8 +25,7 @@ returns no syncs.
 Edges and pin order
 -------------------
 
-The die is 251.73 x 182.12 um in the placed database of run 1, with the core
-at (2.16, 3.24). Pins are placed by ``flow/pins.tcl`` in the order below,
+The die is 253.26 x 180.90 um, with the core at (2.16, 3.24). Pins are placed by ``flow/pins.tcl`` in the order below,
 each group spread evenly between the two coordinates given, on the tracks of
 the layers named. Within a group the ports are in dictionary order of their
 names, so bit 0 of a bus comes first and ``comp_wr_data[255]`` is followed by
@@ -43,48 +42,47 @@ names, so bit 0 of a bus comes first and ``comp_wr_data[255]`` is followed by
    * - north
      - ``comp_wr_data[0..255]``, ``comp_wr_last``, ``comp_wr_line[0..11]``, ``comp_wr_ready``, ``comp_wr_valid``, west to east
      - M5
-     - x = 28.94
-     - x = 122.24
+     - x = 29.38
+     - x = 123.11
    * - north
      - ``sense_out_data[0..255]``, ``sense_out_valid``, west to east
      - M5 and M7 in turn
-     - x = 148.97
-     - x = 178.97
+     - x = 150.19
+     - x = 180.19
    * - south
      - ``sense_in_data[0..255]``, ``sense_in_valid``, west to east
      - M5 and M7 in turn
-     - x = 148.97
-     - x = 178.97
+     - x = 150.19
+     - x = 180.19
    * - west
      - ``s_axi_*``, south to north
      - M4
-     - y = 10.30
-     - y = 80.94
+     - y = 10.26
+     - y = 80.46
    * - west
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``
      - M4
-     - y = 86.23
-     - y = 96.83
+     - y = 85.72
+     - y = 96.25
    * - west
      - ``pix_in_*``
      - M4
-     - y = 102.12
-     - y = 137.44
+     - y = 101.52
+     - y = 136.62
    * - west
      - ``scan_in*``, ``scan_out*``
      - M4
-     - y = 142.74
-     - y = 172.76
+     - y = 141.88
+     - y = 171.72
    * - east
      - ``pix_out_*``
      - M4
-     - y = 56.21
-     - y = 126.85
+     - y = 55.89
+     - y = 126.09
 
 The sense bus enters on the south edge and leaves on the north edge at the
 same x, so the compensation update engine and the sense receiver can line up
-their own pins with it. The coordinates will move if the outline changes
-before RTL freeze.
+their own pins with it.
 
 Power
 -----

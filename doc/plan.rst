@@ -330,8 +330,30 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.4 times as wide as tall, sized so that the six
-SRAMs and the synthesized cells fill 54% of the core. The outline is fixed at
-RTL freeze.
+SRAMs and the synthesized cells fill 54% of the core. The synthesized netlist
+at 17 gamma knots has 23,610.5 um2 of cells and SRAMs, so the core needs
+43,723 um2. The core's margins are 2.16 um on the west, east and north sides
+and 3.24 um on the south side, which puts the lower banks' pins on the M4
+track grid. With the die at 1.4 times its height, the core rounds to 650 rows
+of 0.27 um and 4,610 sites of 0.054 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 253.26
+     - 180.90
+     - 45,814.7
+   * - Core, at (2.16, 3.24)
+     - 248.94
+     - 175.50
+     - 43,689.0
+
+The starting utilization is then 54.04%. The outline is fixed at RTL freeze.
 
 The SRAMs form three columns, one per color. In each column the two banks are
 stacked with a 1 um gap under a placement blockage, bank 0 at the bottom in

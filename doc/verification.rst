@@ -115,6 +115,21 @@ Each of the project's own checks was run once on a bad input and failed:
    * - ``scripts/check_floorplan.tcl``
      - a copy of the placed database with the upper green bank turned to R0
      - fails "green orientation" and "green stack", exit status 2
+   * - ``scripts/check_floorplan.tcl``
+     - the placed database of run 2, whose die is 251.73 x 182.12 um
+     - fails "aspect" at 1.3822 and "core unchanged", exit status 2
+   * - ``scripts/check_layout.tcl``
+     - a copy of the tree database of run 2 with 13,983 RVT cells swapped to
+       SLVT and 11,609 to LVT
+     - fails "slvt share" at 30.00%, and with ``VT_RECOVERY=1`` also "rvt
+       share" at 25.00%, exit status 2
+   * - ``scripts/check_layout.tcl``
+     - a copy of the same database with the die widened to 270 um
+     - fails "die aspect" at 1.4825, exit status 2
+   * - ``scripts/leakage.tcl``
+     - an SS library in place of a TT one, a missing TT library, and a
+       truncated database
+     - stops with an error and writes no report, exit status 2
    * - ``scripts/four_state.py``
      - ``--reset-cycles 10``
      - ``pix_out_valid`` and ``pix_out_de`` unknown in 31 of 100 cycles, 10

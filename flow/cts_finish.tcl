@@ -8,9 +8,10 @@ set dbu [dict get $layout dbu]
 lassign [dict get $layout core] core_x0 core_y0 core_x1 core_y1
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
-# Buffer long clock wires. The leaves of the gated table registers span
-# up to 100 um, which put 700 clock pins over the slew limit.
-repair_clock_nets -max_wire_length 40
+# No clock-net buffering after the tree: in run 2, repair_clock_nets
+# -max_wire_length 40 added up to 145 ps to single branches and spread the
+# register arrivals over 212.5 ps. The table registers are now placed in
+# their lanes, so their gated leaf nets stay short.
 
 # Collect the clk trunk, the buffer chain from the port to the root of the
 # register tree

@@ -1,11 +1,11 @@
 # Floorplan settings
 
-# The aspect ratio is height over width, so the core is 1.4 times as wide as
-# tall. The bottom margin of 3.24 um (12 rows) puts the core's south edge, and with it
-# the lower banks' pins, on the M4 track grid.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.7142857
-export CORE_MARGIN = 3.24 2.16 2.16 2.16
+# The die is 1.4 times as wide as tall, and the synthesized cells and SRAMs
+# (23,610.5 um2) fill 54.0% of the core. The bottom margin of 3.24 um
+# (12 rows) puts the core's south edge, and with it the lower banks' pins,
+# on the M4 track grid. The core is 650 rows by 4,610 sites.
+export DIE_AREA = 0 0 253.26 180.90
+export CORE_AREA = 2.16 3.24 251.10 178.74
 
 export FOOTPRINT_TCL = $(DMU_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DMU_FLOW_DIR)/scan_swap.tcl

@@ -30,7 +30,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Outline: the floorplan stage's core and its starting utilization
+# Outline: the die's aspect, and the floorplan stage's starting utilization
 check outline {
   set log [open $::env(LOG_DIR)/2_1_floorplan.log]
   set text [read $log]
@@ -41,11 +41,13 @@ check outline {
   if {![regexp {Effective utilization:\s+([\d.]+)} $text -> utilization]} {
     error "no utilization in the floorplan log"
   }
-  set aspect [expr {($x1 - $x0) / ($y1 - $y0)}]
-  report [expr {abs($aspect - 1.4) < 0.01}] aspect [format "core %.2f x %.2f um, width/height %.3f (1.4)" \
-    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $aspect]
-  report [expr {abs($utilization - 0.54) < 0.005 && $::env(CORE_UTILIZATION) == 54}] utilization \
-    "starting utilization $utilization, CORE_UTILIZATION $::env(CORE_UTILIZATION) (54%)"
+  set die [$block getDieArea]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  set aspect [expr {$width / $height}]
+  report [expr {abs($aspect / 1.4 - 1) < 0.001}] aspect [format "die %.2f x %.2f um, width/height %.4f (1.4)" \
+    $width $height $aspect]
+  report [expr {abs($utilization - 0.54) < 0.005}] utilization "starting utilization $utilization (0.54)"
   set same [expr {abs([$core xMin] / double($dbu) - $x0) < 0.001 && abs([$core yMax] / double($dbu) - $y1) < 0.001}]
   report $same "core unchanged" "core of the checked database is the floorplan's"
 }
