@@ -17,8 +17,12 @@ RTL_FILES := $(abspath $(shell python3 -c 'import json; print(" ".join(json.load
 # sets this list itself, so only the command line can extend it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Threads of every flow stage, and of detailed routing
+THREADS ?= 8
+ROUTE_THREADS ?= 14
+
 ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
-  NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
   DMU_FLOW_DIR=$(CURDIR)/flow DMU_BUILD_DIR=$(CURDIR)/$(BUILD) DMU_VERILOG_FILES='$(RTL_FILES)'
 
 # Settings through placement, and those of the stages after it, which add
@@ -96,7 +100,8 @@ $(STAMPS)/groute: $(STAMPS)/cts $(STAMPS)/groute.hash
 
 # Detailed route and filler cells
 $(STAMPS)/route: $(STAMPS)/groute $(STAMPS)/route.hash
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, GDS, timing on extracted parasitics and layout picture

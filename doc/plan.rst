@@ -353,7 +353,8 @@ of 0.27 um and 4,610 sites of 0.054 um:
      - 175.50
      - 43,689.0
 
-The starting utilization is then 54.04%. The outline is fixed at RTL freeze.
+The starting utilization is then 54.04%. The outline is fixed at RTL freeze,
+which is declared below.
 
 The SRAMs form three columns, one per color. In each column the two banks are
 stacked with a 1 um gap under a placement blockage, bank 0 at the bottom in
@@ -362,6 +363,12 @@ column is 33.25 um wide and 169 um tall, flush with the core's south edge.
 From west to east the core holds a control strip (input registers, AXI slave,
 reset synchronizers, tracker), then for each color its SRAM column and its
 lane region. The output padding and output registers sit at the east edge.
+
+Each color's table registers, with the gates that only write them, are held
+in a strip about 6 um wide at the east side of the color's lane during global
+placement, so that the tables sit next to the lane that reads them and each
+table word's clock gate drives a short leaf. Repair and detailed placement
+run without these fences.
 
 The sense bus runs in a corridor about 30 um wide along the west side of the
 blue column, from the south pins to the north pins, on M5 and M7. Its first
@@ -394,3 +401,14 @@ Size
 with the six SRAMs, gave 53,924 cells with 33 knots and 49,185 cells with 17
 knots. 17 comes nearest the planned 50,000 cells, so ``GAMMA_KNOTS`` is 17 and
 each segment is 64 codes wide. Throughput does not depend on it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state synthesized for run 3, with ``GAMMA_KNOTS`` at
+17: 49,185 cells, of which six are SRAMs, and 23,610.5 um2 of cells and
+SRAMs. The outline above follows from it and is fixed: a die of 253.26 x
+180.90 um (45,814.7 um2), aspect 1.4000, with a core of 248.94 x 175.50 um at
+54.04% starting utilization. From now on an RTL change needs a reason from a
+report, a review or a failing test, and the change and its reason are
+recorded with the run that calls for it.

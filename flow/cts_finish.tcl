@@ -11,7 +11,10 @@ set middle_y [expr {($core_y0 + $core_y1) / 2}]
 # No clock-net buffering after the tree: in run 2, repair_clock_nets
 # -max_wire_length 40 added up to 145 ps to single branches and spread the
 # register arrivals over 212.5 ps. The table registers are now placed in
-# their lanes, so their gated leaf nets stay short.
+# their lanes, so their gated leaf nets stay short. The call below buffers
+# nothing, since no clock net is 1 mm long, but without it the moves and
+# insertions that follow stop with EST-0104 (inconsistent parasitics state).
+repair_clock_nets -max_wire_length 1000
 
 # Collect the clk trunk, the buffer chain from the port to the root of the
 # register tree
@@ -114,11 +117,14 @@ while {1} {
     $clk_mean $axi_mean $gap $step]
   if {$gap < 15 || $step >= 40} break
 
-  # Add as many buffers as the last one's delay says, one at first
+  # Add three quarters of the buffers that the last step's delay calls for,
+  # one at first. The first buffer drives the whole tree and each later one
+  # only the buffer before it, so the first step's delay is no guide: a
+  # full step from it once overshot by 114 ps.
   if {[info exists last_gap] && $last_gap > $gap} {
     set step_delay [expr {($last_gap - $gap) / $added}]
   }
-  set added [expr {$step_delay > 0 ? max(1, int(($gap - 5) / $step_delay)) : 1}]
+  set added [expr {$step_delay > 0 ? max(1, int(0.75 * ($gap - 5) / $step_delay)) : 1}]
   for {set i 0} {$i < $added} {incr i} {
     insert_buffer -net $axi_net -buffer_cell BUFx4f_ASAP7_75t_L -location [list $axi_x $axi_y] \
       -buffer_name axi_clk_delay_$step -net_name axi_clk_delayed_$step
@@ -127,8 +133,8 @@ while {1} {
   set last_gap $gap
   estimate_parasitics -placement
 }
-if {$gap >= 15} {
-  error "axi_clk still $gap ps ahead of clk at the crossing registers"
+if {abs($gap) >= 15} {
+  error "axi_clk is $gap ps ahead of clk at the crossing registers"
 }
 detailed_placement
 estimate_parasitics -placement
