@@ -152,7 +152,7 @@ early: $(STAMPS)/place
 # runs to its end, and any miss fails the target.
 signoff: final
 	status=0; \
-	signoff run signoff/dmu.toml -j 8 || status=1; \
+	signoff run signoff/dmu.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \

@@ -60,7 +60,7 @@ First review
      - The core could not tell which ``clk`` edge lines up with an ``axi_clk`` edge, and the crossing bits missed hold by about 150 ps.
      - A four-phase request and acknowledge handshake with edge detection on ``clk``, and an ``axi_clk`` tree built to the ``clk`` tree's insertion delay.
      - bench run axi; sign-off hold on the crossing paths
-     - bench passes; the crossing registers of the two trees are 32.5 ps apart at SS (run 2); sign-off hold open
+     - bench passes; the crossing registers of the two trees are 6.7 ps apart at SS after the tree stage (run 3); sign-off hold open
    * - DR-8
      - medium
      - A 15 um sense corridor gives too few M5 tracks for 257 pins at the pin placer's spacing.
@@ -72,7 +72,7 @@ First review
      - The clock trunk ended at the die centre, which lies on the green SRAM column or its read-pin edge.
      - The trunk ends in the green lane region at mid-height, clear of the columns.
      - clock tree stage
-     - the trunk ends at (135.61, 91.53) um in the green lane region, between the green column's pin edge at 122.24 um and the sense corridor (run 2); picture open
+     - the trunk ends at (136.65, 90.99) um in the green lane region, between the green column's pin edge at 123.11 um and the sense corridor at 150.19 um (run 3); picture open
    * - DR-10
      - medium
      - 17 scan chains planned on one ``scan_in`` and ``scan_out`` port.

@@ -11,6 +11,9 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 2   cd6dbef     tree      -46.8 ps   -415.7 ps  +5.8 ps FF n/a      n/a   n/a            r02-clock-tree-groute.rst
 2   cd6dbef     groute    -133.6 ps  -4946.5 ps -19.3 ps   0        n/a   9,218 + 16,758 r02-clock-tree-groute.rst
 2   cd6dbef     droute    stopped    stopped    stopped    n/a      23968 n/a            r02-clock-tree-groute.rst
+3   b58d414     placement -5.6 ps    -14.7 ps   -1.9 ps    0.099    n/a   7,887 + 16,758 r03-fences-tree-groute.rst
+3   9d6c644     tree      -21.6 ps   -75.1 ps   -3.6 ps FF n/a      n/a   n/a            r03-fences-tree-groute.rst
+3   9d6c644     groute    -287.6 ps  -135107 ps -154.8 FF  0        n/a   8,875 + 16,758 r03-fences-tree-groute.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
-Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own after its first iteration; the run was stopped in its second.
+Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own after its first iteration; run 2's route was stopped in its second. Run 3's global-route figures are before any repair on global-route parasitics.
