@@ -123,3 +123,16 @@ the same cycle in which every store registers them, so the path crosses the
 die in one cycle. With placement parasitics it met by 11.8 ps after the tree.
 Registering the read controls near each store is the RTL change that this
 calls for.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 14 threads, bounded at three iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25181.
+   [INFO DRT-0267] cpu time = 08:13:28, elapsed time = 00:43:08, memory = 25985.05 (MB), peak = 29368.12 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 4698.
+   [INFO DRT-0267] cpu time = 14:17:41, elapsed time = 01:14:48, memory = 31284.45 (MB), peak = 35110.03 (MB)

@@ -15,7 +15,7 @@ the design with each color's tables fenced into its lane, built the clock
 trees with a register spread of 125.7 ps at the slow corner, and routed it
 globally with no overflow. Its slow-corner setup misses by 287.6 ps on
 global-route parasitics, before any repair on them, and detailed routing was
-still running at this commit. The whole sign-off run is still open.
+in its third and last iteration at this commit, with 4,698 markers left after the second. The whole sign-off run is still open.
 
 ## Targets
 
