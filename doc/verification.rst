@@ -150,5 +150,4 @@ database of run 3, the Vt mix and outline check on run 3's global-routed
 database (SLVT 7.40% of 62,088 cells, die aspect 1.4000), the four-state run
 with 12 of 12 outputs known after the minimum reset (the shortest passing core
 reset was 47 cycles), and the scan shift run with 17 of 17 chains on the
-placed database of run 1. The scan shift run has not been repeated on run
-3's database.
+placed database of run 3.
