@@ -8,8 +8,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Report each corner on global-route parasitics
 export POST_GLOBAL_ROUTE_TCL = $(DMU_FLOW_DIR)/groute_finish.tcl
 
-# Stop detailed routing after three iterations. On this design each of the
-# first iterations takes about an hour on 7 threads (run 2), so the bound
-# keeps a whole pass to GDS and sign-off within one working session. The
-# markers that remain are reported by the router and by sign-off.
+# Bound detailed routing. The router counts its iterations from 0 and runs
+# iteration 3 as well, so this allows four. On 14 threads run 3 took 43, 75
+# and 45 minutes for the first three, so a whole pass to GDS and sign-off
+# still does not fit one working session. The markers that remain are
+# reported by the router and by sign-off.
 export DETAILED_ROUTE_END_ITERATION = 3

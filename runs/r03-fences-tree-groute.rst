@@ -127,7 +127,8 @@ calls for.
 Detailed routing
 ----------------
 
-Detailed routing ran on 14 threads, bounded at three iterations:
+Detailed routing ran on 14 threads with ``DETAILED_ROUTE_END_ITERATION``
+at 3, which the router takes as iterations 0 to 3:
 
 .. code-block:: text
 
@@ -136,3 +137,52 @@ Detailed routing ran on 14 threads, bounded at three iterations:
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 4698.
    [INFO DRT-0267] cpu time = 14:17:41, elapsed time = 01:14:48, memory = 31284.45 (MB), peak = 35110.03 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 3860.
+   [INFO DRT-0267] cpu time = 08:17:01, elapsed time = 00:44:33, memory = 30728.62 (MB), peak = 35233.57 (MB)
+   [INFO DRT-0195] Start 3rd optimization iteration.
+
+The fourth iteration was still running when this record was written, so
+run 3 has no final database, GDS or whole sign-off run yet. Each of the first
+iterations touches most of the die, which suggests crowded pin access in the
+dense lane regions rather than a few hot spots; the router's marker report of
+the finished route will tell. The next pass starts with the RTL change
+above, and then judges at global routing whether timing is near before the
+route is started again.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+   * - Die (um)
+     - 251.73 x 182.12 (aspect 1.382)
+     - 253.26 x 180.90 (aspect 1.400)
+   * - Slow setup WNS at placement, ideal clocks
+     - -1.0 ps
+     - -5.6 ps
+   * - Register tree spread at SS
+     - 212.5 ps
+     - 125.7 ps
+   * - Worst register clock slew at SS
+     - 85.6 ps
+     - 59.1 ps
+   * - Crossing registers, axi_clk after clk at SS
+     - 32.5 ps
+     - 6.7 ps
+   * - Slow setup WNS after the tree and its repair
+     - -46.8 ps
+     - -21.6 ps
+   * - Slow setup WNS on global-route parasitics
+     - -133.6 ps, after repair on them
+     - -287.6 ps, before repair on them
+   * - Cells after the tree (run 3: at global routing, which added none)
+     - 63,160
+     - 62,088
+   * - Detailed-route markers after the first iteration
+     - 23,968
+     - 25,181

@@ -15,7 +15,7 @@ the design with each color's tables fenced into its lane, built the clock
 trees with a register spread of 125.7 ps at the slow corner, and routed it
 globally with no overflow. Its slow-corner setup misses by 287.6 ps on
 global-route parasitics, before any repair on them, and detailed routing was
-in its third and last iteration at this commit, with 4,698 markers left after the second. The whole sign-off run is still open.
+in its fourth and last iteration at this commit, with 3,860 markers left after the third. The whole sign-off run is still open.
 
 ## Targets
 
@@ -63,7 +63,7 @@ Open, with their rows in `signoff/pending`:
   in every store in the same cycle, a path across the die (run 3 record);
   hold misses on global-route parasitics were left to an ECO on the routed
   database;
-- detailed routing (bounded at three iterations), GDS and the whole sign-off
+- detailed routing (bounded at four iterations), GDS and the whole sign-off
   run;
 - IR drop, power, leakage and the Vt-recovery ECO;
 - the hand-off views.
