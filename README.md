@@ -7,20 +7,22 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Placed layout, run 3](runs/r03-place.png)
+![Routed layout of run 3, M3 to M7, with the router's markers in red](runs/r03-routed.png)
 
 The design is **not signed off**. The RTL, model and testbench pass, and the
-RTL is frozen with its outline (a die of 253.26 x 180.90 um). Run 3 placed
-the design with each color's tables fenced into its lane, built the clock
-trees with a register spread of 125.7 ps at the slow corner, and routed it
-globally with no overflow. Its slow-corner setup misses by 287.6 ps on
-global-route parasitics, before any repair on them, and detailed routing was
-in its fourth and last iteration at this commit, with 3,860 markers left after the third. The whole sign-off run is still open.
+RTL is frozen with its outline (a die of 253.26 x 180.90 um). Run 3 went
+through detailed routing, bounded at two iterations, to a final database and
+GDS, and the whole sign-off ran on it in both modes at every corner. It ended
+in SIGNOFF FAIL with routing, DRC, LVS, slack, clocks, electrical and the
+record open: 4,698 router markers are left, setup misses by 275.9 ps at SS
+and hold by 132.3 ps at FF on extracted parasitics, and no repair has run on
+the routed database. Run 3's record (`runs/r03-route-signoff.rst`) gives the
+causes and the changes that run 4 makes.
 
 ## Targets
 
-Figures come from run 3 (commit `9d6c644`, placement, clock trees and global
-routing) unless noted. The bench figures come from
+Figures come from run 3's final database and whole sign-off run (commit
+`5d5b218`) unless noted. The bench figures come from
 `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants` on
 commit `fd65ce1`, whose RTL is the frozen RTL.
 
@@ -29,18 +31,21 @@ commit `fd65ce1`, whose RTL is the frozen RTL.
 | Function | bit-exact against the reference model | 9 of 9 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS -5.6 ps with ideal clocks at placement; -21.6 ps after the tree and its repair; -287.6 ps, TNS -135,107 ps on global-route parasitics without repair | open |
-| Hold | SS and FF | -84.5 ps at SS, -154.8 ps at FF on global-route parasitics without repair | open |
+| Core clock | 841.8 ps at SS with OCV | WNS -275.9 ps, TNS -41,755 ps, 688 endpoints, on extracted parasitics without repair | open |
+| Hold | SS and FF | -59.5 ps at SS, -132.3 ps at FF (1,149 endpoints) without repair | open |
+| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | 115.9 ps at a table register; port skew 140.3 ps at SS, register spread 221.8 ps | open |
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000, 54.0% | met |
-| Pin edges | west, east, north, south as specified | floorplan check passes | met at placement |
-| Routing layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 with no overflow; floorplan check passes | open |
-| SLVT share | at most 25% of cells | 6.8% at placement, 7.4% after global routing | met so far |
+| Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
+| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 3,828 violations and 514 shorts by sign-off's count | open |
+| DRC and LVS | clean | markers in 15 rules; 191 shorts in LVS | open |
+| SLVT share | at most 25% of cells | 7.40% of 62,088 | met so far |
 | RVT share after the ECO | at least 30% | 65.1% before any ECO | not run |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | not measured | open |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | 1.44% on VDD, 1.26% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | 79.58 mW on the workload at TT, 50.0 mW of it the SRAM model (estimate) | recorded |
 | Coverage | 90% lines and branches | passes (signoff coverage) | met |
 | Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 49,185 synthesized, 51,440 placed, 62,088 after the tree | recorded |
-| TT leakage before and after the ECO | reported | 85.1 uW in the cells and 773.4 uW estimated for the SRAMs after global routing (`make leakage`); the ECO has not run | open |
+| Cells | about 50,000 (estimate) | 49,185 synthesized, 62,088 routed | recorded |
+| TT leakage before and after the ECO | reported | 85.1 uW in the cells and 773.4 uW estimated for the SRAMs on the final database (`make leakage`); the ECO has not run | open |
 
 ## What is closed and what is open
 
@@ -54,19 +59,23 @@ Closed:
 - the project's own checks: the four-state reset simulation, the scan shift
   simulation through all 17 chains, the floorplan check, and the Vt mix and
   outline check, each seen to fail on a bad input (`doc/verification.rst`);
-- constraints for both modes and the flow through global routing, with the
-  early sign-off passing on the placed database.
+- constraints for both modes and the flow to a routed GDS (`make final`),
+  with the early sign-off passing on the placed database;
+- a whole sign-off run in both modes on run 3's routed database, with every
+  miss listed in `signoff/pending`, and the project's own checks on the same
+  database;
+- static IR drop and power on run 3's routed database.
 
 Open, with their rows in `signoff/pending`:
 
-- timing: the store's bank enables are decided in the tracker and registered
-  in every store in the same cycle, a path across the die (run 3 record);
-  hold misses on global-route parasitics were left to an ECO on the routed
-  database;
-- detailed routing (bounded at four iterations), GDS and the whole sign-off
-  run;
-- IR drop, power, leakage and the Vt-recovery ECO;
-- the hand-off views.
+- timing: the worst setup paths run from the tracker to every store's bank
+  enables across the die, and no repair has run on the routed database;
+- clock tree: long edges were left unbuffered, and the register spread and
+  port-register skew grew in routing;
+- detailed routing: the router is bounded at two iterations and leaves 4,698
+  markers, most of them at the table strips, so routing, DRC and LVS fail;
+- the timing ECO, the Vt-recovery ECO and leakage after it, and the hand-off
+  views.
 
 ## Building and testing
 
