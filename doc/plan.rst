@@ -224,9 +224,12 @@ is set.
 
 Within a line that uses its terms, the pixel at column ``x`` with ``x`` a
 multiple of 16 and below 3,840 reads word ``x >> 4`` of each color's bank.
-The read is requested at the edge that handles the pixel, loads the macro's
-input register, is performed by the macro at the next edge, and the word
-register loads at the edge after that. The word register loads only in the
+The read is requested at the edge that handles the pixel, where the store's
+request register takes it. The macro's input register loads at the next edge,
+the macro reads at the edge after, and the word register loads at the edge
+after that. One stage then selects the term from the word, at edge ``n+5`` as
+in the stage plan. The request register splits the path from the tracker to
+the macros' input registers, which crosses the die. The word register loads only in the
 cycle after a read, because the macro returns unknown data after a cycle with
 ``ce_in`` low. Pixels at column 3,840 and beyond use neutral terms and set the
 line-overrun flag. Pixels with ``de`` low carry neutral terms.
@@ -234,7 +237,8 @@ line-overrun flag. Pixels with ``de`` low carry neutral terms.
 A read and a write never meet on one macro: reads go to bank ``disp mod 2``
 while writes go to bank ``fill mod 2``, which differs from it during a line,
 and a line start reads a bank only when it is complete, after which it takes
-no more writes. The testbench asserts this at every macro.
+no more writes. The reference model stops with an error if a stimulus would
+make a read and a write meet.
 
 Configuration
 -------------
@@ -412,3 +416,14 @@ SRAMs. The outline above follows from it and is fixed: a die of 253.26 x
 54.04% starting utilization. From now on an RTL change needs a reason from a
 report, a review or a failing test, and the change and its reason are
 recorded with the run that calls for it.
+
+Changes since the freeze:
+
+========================================= ======================================
+Change                                    Reason
+========================================= ======================================
+Read request registered beside each       Run 3 at global route: slow setup WNS
+store, and the two-stage term select      -287.6 ps, worst paths from the
+merged into one, so the term keeps its    tracker's ``display_next`` to every
+edge                                      store's bank enables across the die
+========================================= ======================================

@@ -27,20 +27,32 @@ module dmu_term_store (
   wire [255:0] bank0_data;
   wire [255:0] bank1_data;
 
+  // Register the read request
+  // The tracker decides a read in the pixel's own cycle, and the path from it to every store's bank registers crossed the die in one cycle.
+  reg request_enable;
+  reg request_bank;
+  reg [7:0] request_address;
+
+  always @(posedge clk) begin
+    request_enable <= read_enable;
+    request_bank <= read_bank;
+    request_address <= read_address;
+  end
+
   // Load each macro's input register
   // A write takes the macro over a read. The fill rules keep writes off the bank that a line reads.
-  wire bank0_read = read_enable & ~read_bank;
-  wire bank1_read = read_enable & read_bank;
+  wire bank0_read = request_enable & ~request_bank;
+  wire bank1_read = request_enable & request_bank;
   wire bank0_written = write_enable & ~write_bank;
   wire bank1_written = write_enable & write_bank;
 
   always @(posedge clk) begin
     bank0_enable <= bank0_read | bank0_written;
     bank0_write <= bank0_written;
-    bank0_address <= bank0_written ? write_address : read_address;
+    bank0_address <= bank0_written ? write_address : request_address;
     bank1_enable <= bank1_read | bank1_written;
     bank1_write <= bank1_written;
-    bank1_address <= bank1_written ? write_address : read_address;
+    bank1_address <= bank1_written ? write_address : request_address;
   end
 
   dmu_sram u_bank0 (
@@ -85,37 +97,31 @@ module dmu_term_store (
   );
 
   // Carry the select index beside the read
+  reg request_neutral;
+  reg [3:0] request_index;
   reg lane_neutral;
   reg [3:0] lane_index;
   reg word_neutral;
   reg [3:0] word_index;
 
   always @(posedge clk) begin
-    lane_neutral <= term_neutral;
-    lane_index <= term_index;
+    request_neutral <= term_neutral;
+    request_index <= term_index;
+    lane_neutral <= request_neutral;
+    lane_index <= request_index;
     word_neutral <= lane_neutral;
     word_index <= lane_index;
   end
 
-  // Select a group of four terms
-  reg [63:0] group;
-  reg group_neutral;
-  reg [1:0] group_index;
-
-  always @(posedge clk) begin
-    group <= word[64*word_index[3:2] +: 64];
-    group_neutral <= word_neutral;
-    group_index <= word_index[1:0];
-  end
-
   // Select the term
+  // One stage selects the term from the word, which keeps the term in step with the current although the read request now waits a cycle.
   reg [15:0] term;
 
   always @(posedge clk) begin
-    if (group_neutral) begin
+    if (word_neutral) begin
       term <= NEUTRAL_TERM;
     end else begin
-      term <= group[16*group_index +: 16];
+      term <= word[16*word_index +: 16];
     end
   end
 
