@@ -40,7 +40,7 @@ PLACE_INPUTS := flow/place.mk flow/names.tcl flow/layout.tcl flow/fences.tcl flo
 REPORT_INPUTS := flow/report_place.tcl flow/picture.py flow/dmu_func.sdc
 CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing_summary.tcl \
   flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
-GROUTE_INPUTS := flow/route.mk flow/groute_finish.tcl
+GROUTE_INPUTS := flow/route.mk flow/groute_prepare.tcl flow/groute_finish.tcl
 ROUTE_INPUTS := flow/route.mk flow/droute.mk
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
   flow/timing_summary.tcl flow/dmu_func.sdc

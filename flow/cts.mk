@@ -3,6 +3,12 @@
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
+
+# Buffer long tree edges while the tree is built. In run 3's routed
+# database a BUFx8 of level 5 drove a leaf buffer 117 um away, whose input
+# slewed 0.49 ns at TT, and the register arrivals spread over 221.8 ps at SS
+# against 125.7 ps estimated after the tree.
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(DMU_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(DMU_FLOW_DIR)/cts_finish.tcl
 

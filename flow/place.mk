@@ -1,6 +1,9 @@
 # Placement settings
 
-export PLACE_DENSITY = 0.62
+# Spread the lanes' logic. At 0.62, run 3's lanes were packed to 55-69% of
+# a 21 x 20 um bin while the control strip and the corridor stayed nearly
+# empty, and most detailed-route markers lay in the densest lane.
+export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -5,6 +5,10 @@
 # 3 iterations a minute and was stopped.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Keep global routing off the lower layers, where run 3's detailed-route
+# markers were
+export PRE_GLOBAL_ROUTE_TCL = $(DMU_FLOW_DIR)/groute_prepare.tcl
+
 # Report each corner on global-route parasitics
 export POST_GLOBAL_ROUTE_TCL = $(DMU_FLOW_DIR)/groute_finish.tcl
 
