@@ -110,7 +110,7 @@ $(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.hash
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final
-	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/routed.png
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(BUILD)/routed.png $(REPORTS)/5_route_drc.rpt
 	$(PYTHON_EXE) flow/clock_picture.py $(BUILD)/clock_lines.txt $(BUILD)/clock_tree.png
 	touch $@
 
