@@ -63,8 +63,10 @@ self-test checks the reciprocal formula against exact rounding for all
 Coverage and mutants
 --------------------
 
-``signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`` on
-commit ``fd65ce1`` passed coverage and mutants. Two mutants survived:
+``signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants``
+passed coverage and mutants on commit ``fd65ce1``, and again on commit
+``3247431``, whose stores register the read request. The same two mutants
+survived both runs:
 
 * ``u_red.u_store.bank1_write`` stuck at 1 at the macro's ``we_in``. Every read
   of that bank then also writes the stale write-data register into the word

@@ -24,7 +24,8 @@ causes and the changes that run 4 makes.
 Figures come from run 3's final database and whole sign-off run (commit
 `5d5b218`) unless noted. The bench figures come from
 `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants` on
-commit `fd65ce1`, whose RTL is the frozen RTL.
+commit `3247431`, whose RTL is the frozen RTL with the one change that the
+plan lists under "RTL freeze".
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
