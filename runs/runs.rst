@@ -16,6 +16,10 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 3   9d6c644     groute    -287.6 ps  -135107 ps -154.8 FF  0        n/a   8,875 + 16,758 r03-fences-tree-groute.rst
 3   9d6c644     droute    n/a        n/a        n/a        n/a      3860  n/a            r03-fences-tree-groute.rst
 3   5d5b218     final     -275.9 ps  -41755 ps  -132.3 FF  n/a      4698  8,875 + 16,758 r03-route-signoff.rst
+4   875366d     placement -0.1 ps    -0.1 ps    -5.2 ps    0.0999   n/a   7,764 + 16,758 r04-read-register.rst
+4   875366d     tree      +4.5 ps    0.0 ps     +1.3 ps FF n/a      n/a   n/a            r04-read-register.rst
+4   875366d     groute    -150.5 ps  -14340 ps  -90.2 FF   0        n/a   8,594 + 16,758 r04-read-register.rst
+4   52a2420     final     -95.6 ps   -4999 ps   -78.8 FF   n/a      2824  8,594 + 16,758 r04-read-register.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
 Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics.

@@ -7,22 +7,24 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Routed layout of run 3, M3 to M7, with the router's markers in red](runs/r03-routed.png)
+![Routed layout of run 4, M3 to M7, with the router's markers in red](runs/r04-routed.png)
 
 The design is **not signed off**. The RTL, model and testbench pass, and the
-RTL is frozen with its outline (a die of 253.26 x 180.90 um). Run 3 went
-through detailed routing, bounded at two iterations, to a final database and
-GDS, and the whole sign-off ran on it in both modes at every corner. It ended
-in SIGNOFF FAIL with routing, DRC, LVS, slack, clocks, electrical and the
-record open: 4,698 router markers are left, setup misses by 275.9 ps at SS
-and hold by 132.3 ps at FF on extracted parasitics, and no repair has run on
-the routed database. Run 3's record (`runs/r03-route-signoff.rst`) gives the
-causes and the changes that run 4 makes.
+RTL is frozen with its outline (a die of 253.26 x 180.90 um), with one change
+since the freeze that a report called for (the plan, "RTL freeze"). Run 4
+went from synthesis through detailed routing, bounded at two iterations, to a
+final database and GDS, and the whole sign-off ran on it in both modes at
+every corner. It ended in SIGNOFF OPEN: 22 checks pass, and routing, DRC,
+LVS, slack, clocks, electrical and the record stay open. 2,824 router markers
+are left, setup misses by 95.6 ps at SS and hold by 79.1 ps at FF on
+extracted parasitics, and no repair has run on the routed database. The run
+records (`runs/r03-route-signoff.rst`, `runs/r04-read-register.rst`) give
+the causes and the next changes.
 
 ## Targets
 
-Figures come from run 3's final database and whole sign-off run (commit
-`5d5b218`) unless noted. The bench figures come from
+Figures come from run 4's final database and whole sign-off run (flow at
+commit `52a2420`) unless noted. The bench figures come from
 `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants` on
 commit `3247431`, whose RTL is the frozen RTL with the one change that the
 plan lists under "RTL freeze".
@@ -32,21 +34,21 @@ plan lists under "RTL freeze".
 | Function | bit-exact against the reference model | 9 of 9 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS -275.9 ps, TNS -41,755 ps, 688 endpoints, on extracted parasitics without repair | open |
-| Hold | SS and FF | -59.5 ps at SS, -132.3 ps at FF (1,149 endpoints) without repair | open |
-| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | 115.9 ps at a table register; port skew 140.3 ps at SS, register spread 221.8 ps | open |
-| Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000, 54.0% | met |
+| Core clock | 841.8 ps at SS with OCV | WNS -95.6 ps, TNS -4,998 ps, 186 endpoints, on extracted parasitics without repair | open |
+| Hold | SS and FF | -33.0 ps at SS, -79.1 ps at FF (767 endpoints) without repair | open |
+| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | 95.6 ps at a lane register; port skew 89.5 ps at SS, register spread 158.5 ps | open |
+| Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze, 53.9% after the read-request change (floorplan check allows 0.54 +- 0.005) | met |
 | Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
-| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 3,828 violations and 514 shorts by sign-off's count | open |
-| DRC and LVS | clean | markers in 15 rules; 191 shorts in LVS | open |
-| SLVT share | at most 25% of cells | 7.40% of 62,088 | met so far |
-| RVT share after the ECO | at least 30% | 65.1% before any ECO | not run |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | 1.44% on VDD, 1.26% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
-| Power | reported | 79.58 mW on the workload at TT, 50.0 mW of it the SRAM model (estimate) | recorded |
+| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 2,197 violations and 228 shorts by sign-off's count | open |
+| DRC and LVS | clean | markers in 14 rules; 100 shorts in LVS | open |
+| SLVT share | at most 25% of cells | 9.51% of 58,986 | met so far |
+| RVT share after the ECO | at least 30% | 62.1% before any ECO | not run |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | 1.13% on VDD, 1.23% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | 78.30 mW on the workload at TT, 50.0 mW of it the SRAM model (estimate) | recorded |
 | Coverage | 90% lines and branches | passes (signoff coverage) | met |
 | Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 49,185 synthesized, 62,088 routed | recorded |
-| TT leakage before and after the ECO | reported | 85.1 uW in the cells and 773.4 uW estimated for the SRAMs on the final database (`make leakage`); the ECO has not run | open |
+| Cells | about 50,000 (estimate) | 48,821 synthesized (`synth_cells`), 58,986 routed | recorded |
+| TT leakage before and after the ECO | reported | 90.7 uW in the cells and 773.4 uW estimated for the SRAMs on the final database (`make leakage`); the ECO has not run | open |
 
 ## What is closed and what is open
 
@@ -62,19 +64,22 @@ Closed:
   outline check, each seen to fail on a bad input (`doc/verification.rst`);
 - constraints for both modes and the flow to a routed GDS (`make final`),
   with the early sign-off passing on the placed database;
-- a whole sign-off run in both modes on run 3's routed database, with every
+- a whole sign-off run in both modes on run 4's routed database, with every
   miss listed in `signoff/pending`, and the project's own checks on the same
   database;
-- static IR drop and power on run 3's routed database.
+- static IR drop and power on run 4's routed database.
 
 Open, with their rows in `signoff/pending`:
 
-- timing: the worst setup paths run from the tracker to every store's bank
-  enables across the die, and no repair has run on the routed database;
-- clock tree: long edges were left unbuffered, and the register spread and
-  port-register skew grew in routing;
-- detailed routing: the router is bounded at two iterations and leaves 4,698
+- timing: the worst setup paths run from the fill port's write decision to
+  every store's bank registers across the die, and no repair has run on the
+  routed database;
+- clock tree: port-register skew and register clock slew are over their
+  limits after routing;
+- detailed routing: the router is bounded at two iterations and leaves 2,824
   markers, most of them at the table strips, so routing, DRC and LVS fail;
+- electrical: slew over the limit on 80 pins at SS, and three scan inputs
+  without an input buffer;
 - the timing ECO, the Vt-recovery ECO and leakage after it, and the hand-off
   views.
 
