@@ -427,3 +427,6 @@ store, and the two-stage term select      -287.6 ps, worst paths from the
 merged into one, so the term keeps its    tracker's ``display_next`` to every
 edge                                      store's bank enables across the die
 ========================================= ======================================
+
+With the change, synthesis gives 48,827 cells and 23,301.5 um2, and the fixed
+outline starts at 53.9% utilization.
