@@ -428,5 +428,6 @@ merged into one, so the term keeps its    tracker's ``display_next`` to every
 edge                                      store's bank enables across the die
 ========================================= ======================================
 
-With the change, synthesis gives 48,827 cells and 23,301.5 um2, and the fixed
+With the change, synthesis reports 48,827 cells and a chip area of
+23,301.5 um2, against 49,185 cells and 23,363.8 um2 before it, and the fixed
 outline starts at 53.9% utilization.
