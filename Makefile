@@ -45,7 +45,7 @@ ROUTE_INPUTS := flow/route.mk flow/droute.mk
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
   flow/timing_summary.tcl flow/dmu_func.sdc
 
-.PHONY: all synth floorplan place report cts groute route final ci-place check-floorplan early signoff four-state scan-shift ci clean FORCE
+.PHONY: all synth floorplan place report cts groute route final ci-place check-floorplan early signoff four-state formal scan-shift ci clean FORCE
 all: report final
 
 synth: $(STAMPS)/synth
@@ -157,6 +157,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
 	python3 scripts/four_state.py || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	python3 scripts/scan_shift.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --out build/sims/scan_final || status=1; \
 	exit $$status
 
@@ -166,6 +167,10 @@ clean:
 # Own simulations
 four-state:
 	python3 scripts/four_state.py
+
+# Proof that the write data register holds each beat until the macros take it
+formal:
+	sby -f tests/formal/write_hold.sby -d build/formal/write_hold
 
 scan-shift: $(STAMPS)/place
 	python3 scripts/scan_shift.py $(RESULTS)/3_place.odb

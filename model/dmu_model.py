@@ -356,7 +356,7 @@ class Dmu:
         tracker = self.tracker
         flags = 0
 
-        # Select terms for pixels handled three edges ago
+        # Select terms for pixels handled four edges ago
         for pending in self.lookups.pop(edge, []):
             self.resolve(pending, [self.word[color] for color in range(COLORS)])
 
@@ -423,12 +423,12 @@ class Dmu:
         # Schedule the pixel's terms and output
         if pending is not None:
             if pending.column is not None:
-                self.lookups.setdefault(edge + 3, []).append(pending)
+                self.lookups.setdefault(edge + 4, []).append(pending)
             else:
                 self.resolve(pending, None)
             self.outputs[edge + 46] = pending
         if read_request is not None:
-            self.macro_reads[edge + 1] = read_request
+            self.macro_reads[edge + 2] = read_request
 
         # Update flags and resets
         if reset:
@@ -515,7 +515,7 @@ class Dmu:
                 if self.count < LINE_BEATS and bool(last) == (self.count == LINE_BEATS - 1):
                     color, address = divmod(self.count, LINE_WORDS)
                     bank = old_fill % 2
-                    self.macro_writes.setdefault(edge + 1, []).append((color, bank, address, data))
+                    self.macro_writes.setdefault(edge + 2, []).append((color, bank, address, data))
                     if self.count == LINE_BEATS - 1:
                         completed = bank
                     self.count += 1

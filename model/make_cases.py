@@ -608,10 +608,12 @@ def edge_cases(payloads):
     start, end = run.line(1496, 8, image, 0)
     ends.append(end)
     run.fill(1, start - 100)
-    offsets = [-6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 0, -1]
-    for number, offset in enumerate(offsets, 1):
+    # End the sweep with a one-cycle blank, where the next line start reads the bank one edge after beat 719
+    # completes it, the closest that a write and a read of one bank can come at the macro
+    offsets = [-6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 0, -1, 0]
+    blanks = [2, 8] * 6 + [2, 1]
+    for number, (offset, blank) in enumerate(zip(offsets, blanks), 1):
         run.fill(number + 1, ends[-1], count=719)
-        blank = 2 if number % 2 else 8
         start, end = run.line(1496, blank, image, number)
         run.fill(number + 1, end + offset, first=719)
         ends.append(end)

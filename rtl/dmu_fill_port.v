@@ -121,6 +121,7 @@ module dmu_fill_port (
   end
 
   // Request the write and register its data once for all six macros
+  // The macros take the data two edges after this register loads. It loads at most every second edge, because ready is low for a cycle after each beat, so it holds long enough.
   assign write_enable[0] = beat_written & (color == 2'd0);
   assign write_enable[1] = beat_written & (color == 2'd1);
   assign write_enable[2] = beat_written & (color == 2'd2);

@@ -39,20 +39,32 @@ module dmu_term_store (
     request_address <= read_address;
   end
 
+  // Register the write request
+  // The fill port's write decision crossed the die to every store's bank registers in one cycle. The write data register holds each beat for two cycles, which covers the extra one.
+  reg request_write_enable;
+  reg request_write_bank;
+  reg [7:0] request_write_address;
+
+  always @(posedge clk) begin
+    request_write_enable <= write_enable;
+    request_write_bank <= write_bank;
+    request_write_address <= write_address;
+  end
+
   // Load each macro's input register
-  // A write takes the macro over a read. The fill rules keep writes off the bank that a line reads.
+  // A write takes the macro over a read. Both requests wait one cycle, and the fill rules keep writes off the bank that a line reads.
   wire bank0_read = request_enable & ~request_bank;
   wire bank1_read = request_enable & request_bank;
-  wire bank0_written = write_enable & ~write_bank;
-  wire bank1_written = write_enable & write_bank;
+  wire bank0_written = request_write_enable & ~request_write_bank;
+  wire bank1_written = request_write_enable & request_write_bank;
 
   always @(posedge clk) begin
     bank0_enable <= bank0_read | bank0_written;
     bank0_write <= bank0_written;
-    bank0_address <= bank0_written ? write_address : request_address;
+    bank0_address <= bank0_written ? request_write_address : request_address;
     bank1_enable <= bank1_read | bank1_written;
     bank1_write <= bank1_written;
-    bank1_address <= bank1_written ? write_address : request_address;
+    bank1_address <= bank1_written ? request_write_address : request_address;
   end
 
   dmu_sram u_bank0 (
