@@ -170,7 +170,7 @@ four-state:
 
 # Proof that the write data register holds each beat until the macros take it
 formal:
-	sby -f tests/formal/write_hold.sby -d build/formal/write_hold
+	sby -f --prefix build/formal/write_hold tests/formal/write_hold.sby
 
 scan-shift: $(STAMPS)/place
 	python3 scripts/scan_shift.py $(RESULTS)/3_place.odb

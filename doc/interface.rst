@@ -189,7 +189,10 @@ table or CTRL write and pixels             the write is accepted only in the win
                                            and applies from the pixel sampled at its
                                            edge on, so no pixel sees a change
 STATUS write and a flag set at one edge    the flag stays set
-compensation read and write on one macro   never happen; the testbench asserts it
+compensation read and write on one macro   never happen. Both reach the macro two
+                                           edges after they are handled, and the
+                                           reference model stops on any stimulus
+                                           that would make them meet
 beat completing a bank and ``fill``        the change of ``fill`` wins and the bank
 changing to that bank at one edge          is not complete
 frame start and line start in one cycle    the frame start first: the line is line 0

@@ -207,9 +207,14 @@ beat completes that same bank at the same edge, the change wins.
 Before the first frame start after a reset ``fill`` is 0, so the decompressor
 can fill line 0 during the first vertical blanking.
 
-A written beat reaches the SRAM one edge after it is handled: the handling
-edge loads the macro's input register and the shared write-data register,
-and the macro writes at the next edge.
+A written beat reaches the SRAM two edges after it is handled. The handling
+edge loads the shared write-data register and each store's write request
+register, the next edge loads the macro's input register, and the macro
+writes at the edge after that. The request register splits the path from the
+fill port's write decision to the macros' input registers, which crosses the
+die. Because the port takes at most one beat every two cycles, the
+write-data register loads at most every second edge and still holds a beat
+when the macro writes it.
 
 Reading the terms
 ~~~~~~~~~~~~~~~~~
@@ -234,11 +239,16 @@ cycle after a read, because the macro returns unknown data after a cycle with
 ``ce_in`` low. Pixels at column 3,840 and beyond use neutral terms and set the
 line-overrun flag. Pixels with ``de`` low carry neutral terms.
 
-A read and a write never meet on one macro: reads go to bank ``disp mod 2``
-while writes go to bank ``fill mod 2``, which differs from it during a line,
-and a line start reads a bank only when it is complete, after which it takes
-no more writes. The reference model stops with an error if a stimulus would
-make a read and a write meet.
+A read and a write take the same two edges from the edge that handles them
+to the macro, so they reach each macro's input register in the order in
+which they are handled. A read and a write never meet on one macro: reads go
+to bank ``disp mod 2`` while writes go to bank ``fill mod 2``, which differs
+from it during a line, and a line start reads a bank only when it is
+complete, after which it takes no more writes. The line start is handled at
+least one edge after the beat that completes the bank, so the bank's last
+write reaches the macro at least one edge before its first read. The
+reference model stops with an error if a stimulus would make a read and a
+write meet.
 
 Configuration
 -------------
@@ -419,15 +429,26 @@ recorded with the run that calls for it.
 
 Changes since the freeze:
 
-========================================= ======================================
-Change                                    Reason
-========================================= ======================================
-Read request registered beside each       Run 3 at global route: slow setup WNS
-store, and the two-stage term select      -287.6 ps, worst paths from the
-merged into one, so the term keeps its    tracker's ``display_next`` to every
-edge                                      store's bank enables across the die
-========================================= ======================================
+.. list-table::
+   :header-rows: 1
 
-With the change, synthesis reports 48,827 cells and a chip area of
-23,301.5 um2, against 49,185 cells and 23,363.8 um2 before it, and the fixed
-outline starts at 53.9% utilization.
+   * - Change
+     - Reason
+   * - Read request registered beside each store, and the two-stage term
+       select merged into one, so the term keeps its edge
+     - Run 3 at global route: slow setup WNS -287.6 ps, worst paths from the
+       tracker's ``display_next`` to every store's bank enables across the die
+   * - Write request registered beside the read request in each store, so a
+       write reaches its macro two edges after it is handled and the
+       write-data register holds each beat for those two edges
+     - Run 4 on extracted parasitics: slow setup WNS -95.6 ps, worst paths
+       from the fill port's ``held_line`` through the write decision to every
+       store's bank address and enable registers across the die. The final
+       report's worst endpoint is ``u_red.u_store.bank1_address[7]`` at
+       -95.58 ps, quoted in the run 4 record (Timing on extracted parasitics)
+
+With the read-request change, synthesis reports 48,827 cells and a chip area
+of 23,301.5 um2, against 49,185 cells and 23,363.8 um2 before it, and the
+fixed outline starts at 53.9% utilization. The write-request change adds ten
+flops to each store, 30 in all. It has not been synthesized or placed yet,
+so its cell count and utilization are not measured.

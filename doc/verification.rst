@@ -18,41 +18,42 @@ Bench runs
      - Cycles
      - What it covers
    * - workload
-     - 33,276
+     - 32,124
      - six full 4,400-cycle lines with terms, tables loaded in blanking, bank
        refills with new data, and the figures ``pixels_per_cycle`` and
        ``latency_cycles``
    * - fill
-     - 39,340
+     - 38,188
      - the decompressor starting in blanking, mid-frame and one line late, a
        short line, a misplaced ``comp_wr_last``, and the change of ``fill``
        that wins over a completing beat
    * - edges
-     - 29,786
+     - 30,131
      - beat 719 handled from 6 cycles before to 4 cycles after the end of a
-       line
+       line, and at the end of a one-cycle blank, so that the next line start
+       reads the bank one edge after the beat completes it
    * - window
-     - 32,264
+     - 31,112
      - table writes at every offset from 4 to 12 and at 16 cycles before both
        edges of the vertical-blanking window, and a new value inside it
    * - axi
-     - 20,548
+     - 18,628
      - read-back of every register, unmapped and read-only addresses, short
        strobes, write-one-to-clear, back-to-back accesses from both ``clk``
        phases, and write before read
    * - resets
-     - 22,258
+     - 21,106
      - each reset alone and both together, a core reset in mid-line, an AXI
        reset at each cycle of a write, and an access in the first cycle after
        each reset
    * - reset_sweep
-     - 34,141
+     - 32,989
      - a core reset at each cycle of a beat burst and of a table write
    * - arith
-     - 35,888
+     - 32,432
      - extreme values of every lane step and segment widths from 1 to 8,191
    * - random
-     - 49,733
+     - 48,581
      - empty slots, a frame start in mid-line, a bypass frame, and a line
        count that wraps past 2159
 
@@ -64,9 +65,30 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants``
-passed coverage and mutants on commit ``fd65ce1``, and again on commit
-``3247431``, whose stores register the read request. The same two mutants
-survived both runs:
+passed coverage and mutants on commit ``fd65ce1``, again on commit
+``3247431``, whose stores register the read request, and again on commit
+``321404a``, whose stores also register the write request. On that commit it
+gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``bench_pixels_per_cycle``
+     - 1.0
+   * - ``bench_latency_cycles``
+     - 48
+   * - Lines covered
+     - 99.07% (427 of 431)
+   * - Branches covered
+     - 98.77% (160 of 162)
+   * - Mutants caught, all modules
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+
+The same two mutants survived all three runs:
 
 * ``u_red.u_store.bank1_write`` stuck at 1 at the macro's ``we_in``. Every read
   of that bank then also writes the stale write-data register into the word
@@ -80,6 +102,27 @@ survived both runs:
 
 Neither can be shown at the ports, so no test catches them. They stand here as
 survivors.
+
+Write data proof
+----------------
+
+The fill port's write data register ``u_write_data`` loads at the edge that
+handles a written beat, and the macros take the data two edges later, after
+each store's write request register and the macro's input register. No
+second register holds the data, because the port takes at most one beat
+every two cycles. ``make formal`` proves with SymbiYosys that this is enough.
+The proof builds the fill port and three stores from the RTL with the
+project's clock gate model, leaves every input free, starts in a core reset,
+and replaces each SRAM with a stand-in that returns any data. It proves two
+assertions for every reachable state:
+
+* the write data register holds the same value in the two cycles after a
+  write request;
+* every macro write sees the same data as in the cycle before.
+
+The ``prove`` task (abc pdr) passed on the RTL of commit ``321404a`` in
+110 s. The ``cover`` task reached a write at each of the six macros within
+five steps, so the assertions are not vacuous.
 
 Gaps
 ----
@@ -97,9 +140,10 @@ accepts more than the specification allows.
 * The codes of the one pixel handled at the edge where a core reset takes
   effect are not compared. Valid and data enable are.
 * The bench cannot see inside the design, so it does not assert that no macro
-  sees a read and a write in the same cycle. The model stops with an error if
-  any stimulus would cause one, and a collision in the design would show as
-  wrong codes.
+  sees a read and a write in the same cycle. The model accesses the macros two
+  edges after each request, as the RTL does, and stops with an error if any
+  stimulus would cause one. A collision in the design would show as wrong
+  codes. No proof covers this ordering.
 * The four-state run drives blanking only, so its check of the output codes
   shows only that the output select is known.
 
@@ -146,10 +190,16 @@ Each of the project's own checks was run once on a bad input and failed:
    * - ``model/selftest.py``
      - the reciprocal shift one smaller
      - 63 of the 33.5 million cases wrong, ``SELFTEST FAIL``, exit status 1
+   * - ``tests/formal/write_hold.sby``
+     - a copy of the fill port whose ``comp_wr_ready`` stays high while a beat
+       is held, so that it can write a beat every cycle
+     - both assertions fail at step 11, at red bank 0's stand-in and in the
+       proof's top, ``DONE (FAIL, rc=2)``
 
 On the current design all of them pass: the floorplan check on the placed
 database of run 3, the Vt mix and outline check on run 3's global-routed
 database (SLVT 7.40% of 62,088 cells, die aspect 1.4000), the four-state run
 with 12 of 12 outputs known after the minimum reset (the shortest passing core
-reset was 47 cycles), and the scan shift run with 17 of 17 chains on the
+reset was 47 cycles, again on the RTL of commit ``321404a``), the write data
+proof on the same RTL, and the scan shift run with 17 of 17 chains on the
 placed database of run 3.

@@ -32,6 +32,7 @@ module fakeram7_256x256 (
     if (edges >= 2'd2 && ce_in && we_in) begin
       assert (wd_in == data_before);
     end
+    cover (edges >= 2'd2 && ce_in && we_in);
   end
 
 endmodule
