@@ -70,7 +70,9 @@
    "+test=resets",
    "+test=reset_sweep",
    "+test=arith",
-   "+test=random"
+   "+test=random",
+   "+test=reset_write",
+   "+test=enable_change"
   ]
  },
  "spec": "doc/plan.rst",

@@ -391,10 +391,12 @@ class Dmu:
         new_fill = old_fill
         read_request = None
         if reset:
-            # Leave open the codes of a corrected pixel handled at a reset edge, since the specification
-            # does not say which terms it takes.
-            if pending is not None and pending.bypass is False and pixel_in.valid and pixel_in.de:
-                pending.bypass = None
+            # Handle the pixel at a reset edge with the state before it
+            # Its bypass bit, line decision and read request stand, and the reset then drops the tracker
+            # state and the flags that the pixel would have set.
+            if self.known and pixel_in is not None and pixel_in.valid:
+                _, read_request, _, use_terms = self.track(pixel_in)
+                pending.column = tracker.column_of_pixel if use_terms else None
             self.reset_fill_port()
         elif self.known and pixel_in is not None and pixel_in.valid:
             new_fill, read_request, pixel_flags, use_terms = self.track(pixel_in)

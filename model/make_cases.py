@@ -19,6 +19,8 @@ DEADLINE = 256
 RESET_DEADLINE = 48
 SPACING = 24
 RESET_CYCLES = 64
+# The pixel handled at the first logic reset edge is this many stream entries after rst_n first goes low.
+RESET_LAG = 4
 AXI_RESET_CYCLES = 16
 BLANKS_TO_OPEN = dm.BLANK_OPEN + 2
 PAYLOADS = 2048
@@ -856,6 +858,142 @@ def reset_sweep(payloads):
     return run
 
 
+def table_entry(kind, color, generator):
+    """Address, field mask and unused bits of one table entry of the given kind."""
+    base = dm.table_base(color)
+    if kind == 0:
+        return base + 4 * generator.randrange(K), 0xFFFF, 0xFFFF0000
+    if kind == 1:
+        return base + dm.TAP_OFFSET + 4 * generator.randrange(17), 0x1FFF, 0xFFFFE000
+    if kind == 2:
+        return base + dm.RECIPROCAL_OFFSET + 4 * generator.randrange(16), 0x1F3FFFFF, 0xE0C00000
+    return base + dm.THRESHOLD_OFFSET, 0x1FFF, 0xFFFFE000
+
+
+def reset_write(payloads):
+    run = Run("reset_write", 10, payloads)
+    tables = panel_tables(shift=35)
+    generator = run.random
+    start_resets(run)
+    run.read(100, dm.INFO)
+    run.fill(0, 100)
+    cycle = run.load(1200, all_table_writes(tables))
+    run.write(cycle, dm.CTRL, dm.ENABLE)
+    run.blank(cycle + DEADLINE - run.now)
+    held = {}
+    for address, data in all_table_writes(tables):
+        held[address] = data
+
+    # Reset the core at each cycle around a table write
+    # Each pass issues the write in another axi_clk phase or with another channel order. The reset sweeps
+    # from before the request reaches the core to after the response, and the read-back after the reset
+    # must hold the new value exactly when the write answered OKAY.
+    passes = [(0, 0, 0), (1, 0, 0), (1, 3, 0), (0, 0, 2)]
+    point = 0
+    for parity, address_delay, data_delay in passes:
+        for delay in range(-2, 15):
+            write = run.now + ((run.now + parity) % 2)
+            address, field, unused = table_entry(point % 4, point % 3, generator)
+            old = held[address]
+            new = old ^ (generator.randrange(1, field + 1) & field)
+            if new == old:
+                new = old ^ 1
+            run.write(write, address, new | (generator.getrandbits(32) & unused), ambiguous="reset",
+                      deadline=RESET_DEADLINE, address_delay=address_delay, data_delay=data_delay)
+            run.core_reset(write + delay)
+            after = write + delay + RESET_CYCLES
+            run.read(after, dm.INFO)
+            run.read(after + 40, address)
+            run.read(after + 80, dm.STATUS)
+
+            # Put the old value back once the window is open again
+            restore = window_edge(after + 8) + 20
+            run.write(restore, address, old, deadline=RESET_DEADLINE)
+            run.blank(restore + 60 - run.now)
+            point += 1
+
+    # Show terms with the restored tables
+    run.write(run.now, dm.CTRL, dm.ENABLE)
+    run.fill(0, run.now)
+    run.blank(dm.LINE_BEATS * 2 + 100)
+    run.vertical_sync()
+    run.blank(100)
+    image = noise_image(generator)
+    start, _ = run.line(1200, 600, image, 0)
+    run.fill(1, start)
+    run.line(600, 400, image, 1)
+    run.read(run.now - 300, dm.STATUS)
+    finish(run)
+    return run
+
+
+def enable_change(payloads):
+    run = Run("enable_change", 11, payloads)
+    tables = panel_tables(shift=-5)
+    prologue(run, tables)
+    image = noise_image(run.random)
+
+    # Try to change CTRL in mid-line
+    # The window is closed, so each write is refused and every pixel keeps the line's setting.
+    start, end = run.line(1500, 1000, image, 0)
+    run.fill(1, start - 100)
+    run.write(start + 300, dm.CTRL, 0)
+    run.write(start + 700, dm.CTRL, dm.ENABLE | dm.TERMS_OFF)
+    run.read(start + 1000, dm.CTRL)
+    run.read(end + 100, dm.STATUS)
+    run.write(end + 200, dm.STATUS, dm.REFUSED)
+    run.read(end + 500, dm.STATUS)
+    start, end = run.line(1500, 1000, image, 1)
+    run.fill(2, start)
+    run.write(start + 40, dm.CTRL, dm.ENABLE | dm.TERMS_OFF)
+    run.blank(dm.BLANK_OPEN + 400)
+    run.write(run.now - 300, dm.CTRL, 0)
+    run.blank(DEADLINE)
+    start, end = run.line(1500, 1000, image, 2)
+    run.write(start + 500, dm.CTRL, dm.ENABLE)
+    run.read(end + 100, dm.STATUS)
+    run.write(end + 200, dm.STATUS, dm.REFUSED)
+    run.blank(DEADLINE)
+
+    # Reset the core in mid-line
+    # Moving the reset over columns 63 to 80 puts the pixel handled at the reset edge at every term index and
+    # on both sides of a word fetch. The other points put it at the line start, the last pixel and the first
+    # blank, and in lines with neutral terms or with the correction off.
+    points = [(column, dm.ENABLE) for column in range(63, 81)]
+    points += [(0, dm.ENABLE), (1, dm.ENABLE), (199, dm.ENABLE), (200, dm.ENABLE)]
+    points += [(64, dm.ENABLE | dm.TERMS_OFF), (70, 0)]
+
+    # Reset in blanking so that line 0 can be filled again
+    run.core_reset(run.now)
+    run.fill(0, run.now + RESET_CYCLES)
+    run.blank(RESET_CYCLES + 200)
+    for column, ctrl in points:
+        run.blank(dm.BLANK_OPEN + 100)
+        run.write(run.now - 60, dm.CTRL, ctrl)
+        run.blank(DEADLINE)
+        run.vertical_sync()
+        run.blank(100)
+        start = run.now
+        run.core_reset(start + column - RESET_LAG)
+        after = start + column - RESET_LAG + RESET_CYCLES
+        run.line(200, 100, image, 0)
+        run.fill(0, after)
+        run.read(after + 20, dm.CTRL)
+
+    # Show terms after the last reset
+    run.blank(dm.BLANK_OPEN + 100)
+    run.write(run.now - 60, dm.CTRL, dm.ENABLE)
+    run.blank(DEADLINE)
+    run.vertical_sync()
+    run.blank(100)
+    start, _ = run.line(1200, 600, image, 0)
+    run.fill(1, start)
+    run.line(600, 400, image, 1)
+    run.read(run.now - 300, dm.STATUS)
+    finish(run)
+    return run
+
+
 def extreme_tables(variant, generator):
     tables = panel_tables()
     red, green, blue = tables
@@ -1008,7 +1146,7 @@ def random_traffic(payloads):
     return run
 
 RUNS = [workload, fill_cases, edge_cases, window_cases, axi_cases, reset_cases, reset_sweep, arithmetic,
-        random_traffic]
+        random_traffic, reset_write, enable_change]
 
 
 def main():

@@ -5,7 +5,7 @@
 module dmu_tb;
 
   localparam int MAX_CYCLES = 1 << 17;
-  localparam int MAX_BEATS = 1 << 14;
+  localparam int MAX_BEATS = 1 << 15;
   localparam int MAX_ACCESSES = 1 << 11;
   localparam int MAX_ALTERNATIVES = 1 << 13;
   localparam int PAYLOADS = 2048;
