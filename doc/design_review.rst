@@ -113,3 +113,15 @@ These cases came from a second reading of the plan and the requirements.
      - The release is ordered too: the logic leaves reset first and the ports accept again two ``clk`` cycles (one ``axi_clk`` cycle) later.
      - bench run reset_sweep
      - passes
+   * - R2-4
+     - medium
+     - A table write can be acted on by the core and then caught by a core reset. In vertical blanking the core writes a gamma knot and raises the acknowledge at one edge, and the reset blocks the slave at that same edge, before the AXI side samples the acknowledge. The plan asked for SLVERR and no change for every access in flight, yet the knot already holds the new value and the reset leaves the tables alone. Software would be told that the write failed while the next frames use the new knot.
+     - The core acts on an access only at an edge before which ``r0`` to ``r4`` are low. An access that it has acted on keeps its real response and effect: the acknowledge stays up until the AXI side samples it, within two ``clk`` cycles, and the logic reset clears it only three cycles after ``r0`` rises. Only an access not yet acted on ends with SLVERR and no change. The RTL already behaved so, and the specification now says it.
+     - bench runs reset_write and reset_sweep
+     - passes
+   * - R2-5
+     - medium
+     - The plan did not say which pixels in flight a change of enable or bypass reaches. A core reset clears enable while 48 pixels are in the pipeline, which has no reset. With the select near the output raw codes appear at once, and with the bit taken at the input corrected codes go on for 48 cycles and the newest pixels still need term state that the reset may have cleared. A CTRL write in mid-line raised the same question.
+     - CTRL acts on a pixel only at the edge that handles it, ``n+1``, for writes and for a core reset alike. The bypass bit and the term travel with the pixel to the code assembly stage at ``n+30``, and the registers that carry the term have no reset. A CTRL write in mid-line is refused, because the window is closed. The RTL already did this. The model left the pixel handled at the reset edge open and now handles it with the state before that edge.
+     - bench runs enable_change and resets (every pixel compared, the one at the reset edge included)
+     - passes

@@ -126,9 +126,11 @@ write to CTRL or a table, window open           OKAY      written
 =============================================== ========= =======================
 
 When a write and a read are both held, the write is served first. A core
-reset that starts while an access waits for the core ends it with SLVERR and
-no effect. An AXI reset alone drops the access. If the core had already acted
-on a write, the write stands.
+reset that starts before the core has acted on an access ends it with SLVERR
+and no effect. An access that the core acted on before the reset started keeps
+its response and its effect, so an OKAY to a table write means that the table
+holds the new value after the reset as well. An AXI reset alone drops the
+access. If the core had already acted on a write, the write stands.
 
 Registers
 ---------
@@ -148,6 +150,9 @@ Address  Name        Kind Fields
 
 CTRL.ENABLE set turns the correction on. Clear, every pixel bypasses it.
 CTRL.TERMS_OFF set makes every line use neutral terms and reads no SRAM.
+A pixel takes ENABLE one edge after the input port samples it, and a line
+takes both bits at the same edge of its first pixel. Each keeps what it took
+until it leaves the block (DMU specification, "Where CTRL takes effect").
 
 STATUS flags are sticky and set by the core:
 
@@ -194,7 +199,12 @@ beat completing a bank and ``fill``        the change of ``fill`` wins and the b
 changing to that bank at one edge          is not complete
 frame start and line start in one cycle    the frame start first: the line is line 0
 AXI write and read held together           the write first
-core reset and an AXI access in flight     SLVERR, no effect
+core reset and an AXI access in flight     the core's response and effect if the
+                                           core acted before the reset blocked the
+                                           slave, else SLVERR and no effect
+core reset and pixels in flight            a pixel handled at or before the reset
+                                           edge keeps CTRL and its terms as they
+                                           stood, and every later pixel bypasses
 core reset and a held beat                 the beat is lost; ready was low two cycles
                                            before the logic reset, so no new beat
                                            is taken

@@ -262,6 +262,30 @@ register can be read at any time.
 After a core reset the window is closed until 1,024 blank cycles have been
 seen, and CTRL is 0, so the codes bypass the correction.
 
+Where CTRL takes effect
+~~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL acts on a pixel at one stage only, the edge that handles it (edge
+``n+1`` for the pixel sampled at edge ``n``). There the pixel's bypass bit is
+taken from ``CTRL.ENABLE``, and at a line start the line's use of stored terms
+is decided from ``CTRL.ENABLE`` and ``CTRL.TERMS_OFF``. The bypass bit then
+travels with the pixel to the code assembly stage (edge ``n+30``), where it
+selects the input code or the corrected code. The term that the pixel selects
+at edge ``n+5`` travels with it too. The rule is the same for both ways in
+which CTRL changes, and the reference model follows it:
+
+* An accepted write applies to every pixel sampled at its edge or later. The
+  window is closed while an active pixel is in the input register, so a CTRL
+  write in mid-line is refused and changes no pixel. The only active pixel that
+  can closely follow an accepted CTRL write is the first pixel of a line,
+  sampled at the edge that accepts the write, and it takes the new value.
+* A core reset clears CTRL at the edge where the logic reset takes effect.
+  Every pixel handled up to and including that edge leaves the block with the
+  codes that CTRL, its line's decision and its own terms gave it, and every
+  later pixel passes unchanged. The read request, macro input, word and term
+  select registers and the lane stages have no reset, so the pixels still in
+  flight keep their terms.
+
 Registers
 ~~~~~~~~~
 
@@ -297,9 +321,18 @@ A core reset clears CTRL (so the codes bypass the correction), STATUS, the
 banks' line numbers and complete bits, the fill port, the tracker and the
 handshake state on the core side. It leaves the tables as they were. The pixel
 pipeline's valid, data enable and data bits, the word registers and the sense
-stages have no reset. They keep flowing and flush in 48 and 2 cycles. An AXI
-access in flight when a core reset starts completes with SLVERR and changes
-nothing.
+stages have no reset. They keep flowing and flush in 48 and 2 cycles.
+
+The core acts on an AXI access, which decides its response and makes its
+change, only at an edge before which none of ``r0`` to ``r4`` is high. An access
+that the core has acted on keeps its response and its effect, even when ``r0``
+rises at that same edge. The acknowledge and its response stay up until
+the AXI side samples them, which happens within two ``clk`` cycles, while the
+logic reset clears the acknowledge only three cycles after ``r0`` rises. An
+access that the core has not acted on when ``r0`` rises ends with SLVERR and
+changes nothing. So the response of a table write always tells whether the
+table changed, and because a core reset leaves the tables as they were, a
+write that answered OKAY still holds after the reset.
 
 A pixel handled at the edge where the logic reset takes effect is handled with
 the state before that edge, like any other pixel: it reads CTRL and its terms

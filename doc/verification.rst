@@ -55,8 +55,26 @@ Bench runs
      - 49,733
      - empty slots, a frame start in mid-line, a bypass frame, and a line
        count that wraps past 2159
+   * - reset_write
+     - 90,186
+     - a core reset whose ``rst_n`` falls at each of 17 cycles, from 2 before
+       to 14 after a table write is issued, in four passes: the write in
+       either ``axi_clk`` phase, with the address channel 3 cycles late, and
+       with the data channel 2 cycles late. The writes go in turn to knots,
+       taps, reciprocals and thresholds of every color. After each reset the
+       entry is read back, and it must hold the new value exactly when the
+       write answered OKAY. STATUS must read 0, and a line with terms at the
+       end shows that every entry was restored
+   * - enable_change
+     - 62,224
+     - CTRL writes in mid-line that would turn the correction off, on, or to
+       neutral terms, which must be refused and change no pixel, and a core
+       reset in mid-line whose reset edge handles columns 63 to 80 (every
+       term index, on both sides of a word fetch), the line start, the last
+       pixel or the first blank, with the correction on, with neutral terms
+       and with it off
 
-The nine runs take about 20 s together on the RTL in Verilator. The model's
+The eleven runs take about 24 s together on the RTL in Verilator. The model's
 self-test checks the reciprocal formula against exact rounding for all
 33,550,336 pairs of segment width and offset.
 
@@ -65,8 +83,11 @@ Coverage and mutants
 
 ``signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants``
 passed coverage and mutants on commit ``fd65ce1``, and again on commit
-``3247431``, whose stores register the read request. The same two mutants
-survived both runs:
+``3247431``, whose stores register the read request. With the runs
+``reset_write`` and ``enable_change`` added, on the same RTL, it passed again:
+lines 99.1% (423 of 427), branches 98.8% (160 of 162), and 29 of 30 mutants
+over all modules and 19 of 20 in control logic caught. The same two mutants
+survived every run:
 
 * ``u_red.u_store.bank1_write`` stuck at 1 at the macro's ``we_in``. Every read
   of that bank then also writes the stale write-data register into the word
@@ -91,17 +112,52 @@ accepts more than the specification allows.
   opens or closes may be answered either way. The bench then requires only
   that STATUS.REFUSED and the pixels agree with the response, and writes the
   same value in those cases. A window that opens one blank cycle early passes
-  the bench.
+  the bench. For the same reason no run changes CTRL at the last edge of the
+  window, where the change would meet the first pixel of a line.
 * The rule that a flag set at the same edge as a write of one to it stays set
   is not tested, for the same reason.
-* The codes of the one pixel handled at the edge where a core reset takes
-  effect are not compared. Valid and data enable are.
+* A table write that meets a core reset may be answered either way at every
+  offset, and the bench checks only that the read-back agrees with the
+  response. A slave that refused every write near a reset would pass.
 * The bench cannot see inside the design, so it does not assert that no macro
   sees a read and a write in the same cycle. The model stops with an error if
   any stimulus would cause one, and a collision in the design would show as
   wrong codes.
 * The four-state run drives blanking only, so its check of the output codes
   shows only that the output select is known.
+
+Bad inputs for the bench runs
+-----------------------------
+
+The runs ``reset_write`` and ``enable_change``, and the comparison of the
+pixel handled at a reset edge, were each seen to fail once on a bad input. Each
+bad input was a copy of the repository in the build folder with one change,
+run with ``signoff run signoff/dmu.toml --only bench``. The copies are not
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the AXI slave answers SLVERR whenever the core is blocked, even with the
+       acknowledge up (``answered`` also needs ``core_available``)
+     - ``reset_write`` fails at the write to 0xC2C issued in cycle 14,568 with
+       ``rst_n`` low 6 cycles later, where the core acts at the edge at which
+       ``r0`` rises. The write answers SLVERR, and the read-back holds the new
+       value. ``reset_sweep`` fails the same way
+   * - the lanes' bypass input also set by the logic reset, so the pixel
+       handled at the reset edge bypasses
+     - ``enable_change`` fails in cycle 16,559 (red 3 in place of 116) and
+       ``resets`` in cycle 8,512
+   * - CTRL written by every CTRL write that the core acts on, in or out of the
+       window
+     - ``enable_change`` fails in cycle 5,616, where the mid-line write of 0
+       lets the input code 428 through in place of 258
+   * - the model hands the pixel at a reset edge the bypass, as a select after
+       the reset would, with the vectors written again from it
+     - ``enable_change`` fails in cycle 16,559 (red 116 in place of 3) and
+       ``resets`` in cycle 8,512
 
 The project's own checks
 ------------------------
