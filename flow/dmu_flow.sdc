@@ -9,3 +9,7 @@ unset_case_analysis [get_ports scan_en]
 # its pins are constrained and its tree is buffered for timing
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Repair slew to 260 ps, under the library's 320 ps, because routed wires
+# slewed up to 27% more than placement estimated (run 4: 406 ps at SS)
+set_max_transition 260 [current_design]

@@ -28,6 +28,8 @@ module dmu_color #(
   reg [9:0] transport_code;
   reg transport_bypass;
 
+  // Keep the bypass register in every color, since synthesis would merge the three copies
+  (* keep *)
   always @(posedge clk) begin
     transport_code <= code;
     transport_bypass <= bypass;

@@ -33,6 +33,8 @@ module dmu_term_store (
   reg request_bank;
   reg [7:0] request_address;
 
+  // Keep these registers in every store. The three stores see the same request, and flat synthesis otherwise merges their registers into one copy that drives all three across the die (run 4's netlist had one request_address, in u_green).
+  (* keep *)
   always @(posedge clk) begin
     request_enable <= read_enable;
     request_bank <= read_bank;
@@ -45,6 +47,7 @@ module dmu_term_store (
   reg request_write_bank;
   reg [7:0] request_write_address;
 
+  (* keep *)
   always @(posedge clk) begin
     request_write_enable <= write_enable;
     request_write_bank <= write_bank;
@@ -116,6 +119,8 @@ module dmu_term_store (
   reg word_neutral;
   reg [3:0] word_index;
 
+  // Keep the index registers in every store, for the same reason as the request
+  (* keep *)
   always @(posedge clk) begin
     request_neutral <= term_neutral;
     request_index <= term_index;
