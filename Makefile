@@ -58,10 +58,11 @@ route: $(STAMPS)/route
 final: $(STAMPS)/final
 
 # Rewrite a stage's hash file only when its inputs' content changed, so that
-# dates alone never rerun a stage
+# dates alone never rerun a stage. Paths are hashed relative to the
+# checkout, so that a checkout in another folder reuses the build.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(DONT_USE)'; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); } > $@.new
+	@{ echo '$(DONT_USE)'; sha256sum $(patsubst $(CURDIR)/%,%,$($(shell echo $* | tr a-z A-Z)_INPUTS)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis

@@ -367,12 +367,17 @@ column is 33.25 um wide and 169 um tall, flush with the core's south edge.
 From west to east the core holds a control strip (input registers, AXI slave,
 reset synchronizers, tracker), then for each color its SRAM column and its
 lane region. The output padding and output registers sit at the east edge.
+The width left beside the columns and the corridor is split so that a lane
+region is 33.1 um wide, the control strip 0.45 of that and the output strip
+0.15. Each color's lane and tables take about 2,180 um2 of cells at global
+placement, and everything else about 1,000 um2.
 
 Each color's table registers, with the gates that only write them, are held
-in a strip about 6 um wide at the east side of the color's lane during global
-placement, so that the tables sit next to the lane that reads them and each
-table word's clock gate drives a short leaf. Repair and detailed placement
-run without these fences.
+in a strip at the east side of the color's lane during global placement, at
+25% utilization, so that the tables sit next to the lane that reads them and
+each table word's clock gate drives a short leaf. The strips are about 10 um
+wide. Repair and detailed placement run without these fences, and detailed
+placement keeps a free site on each side of every cell for pin access.
 
 The sense bus runs in a corridor about 30 um wide along the west side of the
 blue column, from the south pins to the north pins, on M5 and M7. Its first
@@ -381,7 +386,9 @@ compensation write pins are on the north edge above the red and green
 columns.
 
 Signals use M1 to M7. The supply mesh is on M8 and M9, with the block's supply
-pins on M9, joined to the M1 and M2 rails by M5 and M6 straps.
+pins on M9, joined to the M1 and M2 rails by M5 and M6 straps at a 10.8 um
+pitch, twice the platform's, since the static drop at 5.4 um was less than
+half the 3% budget.
 
 Clocks, scan and Vt
 -------------------

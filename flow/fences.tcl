@@ -9,8 +9,11 @@
 
 source [file join [file dirname [info script]] layout.tcl]
 
-# Utilization of the cells in a table fence
-set ::dmu_fence_utilization 0.45
+# Utilization of the cells in a table fence. At 0.45 the strips were 5.7 um
+# wide, and 1,363 of run 4's 2,824 detailed-route markers lay in them.
+# Fencing whole lanes instead made the global placer diverge (GPL-0305) on
+# the cells outside the fences.
+set ::dmu_fence_utilization 0.25
 
 # Table of a register from its name, or "other"
 proc dmu_table_color {name} {

@@ -3,9 +3,10 @@
 source [file join [file dirname [info script]] names.tcl]
 
 # Return the strips of the core from west to east, in database units.
-# The control strip is as wide as a lane region and the output strip 0.4 of
-# one. Column edges snap to 0.432 um, the common multiple of the site width
-# and the M5 pitch, counted from the core's west edge.
+# The control strip is 0.45 of a lane region wide and the output strip 0.15
+# of one. Each color's lane and tables take about 2,180 um2 of cells at
+# global placement, and all the rest about 1,000 um2. Column edges snap to 0.432 um, the common multiple of the site
+# width and the M5 pitch, counted from the core's west edge.
 proc dmu_layout {block} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -23,13 +24,13 @@ proc dmu_layout {block} {
   set gap [expr {round(1.32 * $dbu)}]
 
   set free [expr {$core_x1 - $core_x0 - 3 * $column_width - $corridor}]
-  set lane [expr {$free / 4.4}]
+  set lane [expr {$free / 3.6}]
   set layout [dict create dbu $dbu core [list $core_x0 $core_y0 $core_x1 $core_y1] \
     column_width $column_width bank_height $bank_height gap $gap \
     bank0_y $core_y0 bank1_y [expr {$core_y0 + $bank_height + $gap}] \
     column_top [expr {$core_y0 + 2 * $bank_height + $gap}]]
 
-  set x [expr {$core_x0 + $lane}]
+  set x [expr {$core_x0 + 0.45 * $lane}]
   dict set layout control [list $core_x0 [expr {round($x)}]]
   foreach color $::dmu_colors {
     if {$color eq "blue"} {

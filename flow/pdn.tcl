@@ -11,8 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Straps at twice the platform's pitch. At 5.4 um run 4 dropped 1.13% on VDD
+# and 1.23% on VSS against a budget of 3%, while the M2 to M5 via stacks
+# under each M5 strap took M3 and M4 tracks where its router markers were.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}

@@ -11,3 +11,8 @@ export PRE_GLOBAL_PLACE_TCL = $(DMU_FLOW_DIR)/gp_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(DMU_FLOW_DIR)/gp_finish.tcl
 export POST_RESIZE_TCL = $(DMU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DMU_FLOW_DIR)/place_finish.tcl
+
+# Leave a site free on each side of a cell at detailed placement, for pin
+# access on M1 and M2. Run 4's detailed router left 1,275 of its 2,824
+# markers on M2, most of them end-of-line keep-outs between abutting cells.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1

@@ -1,9 +1,8 @@
 # Routing settings
 
-# Leave timing repair to an ECO on the routed database. In run 3, hold
-# repair on global-route parasitics worked through 1,913 endpoints at about
-# 3 iterations a minute and was stopped.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair design rules, setup and hold on global-route parasitics at both
+# corners, after the tree's repair has taken most of the hold misses
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Keep global routing off the lower layers, where run 3's detailed-route
 # markers were

@@ -48,16 +48,31 @@ proc band_order {flops} {
   return [lmap entry [concat $lower $upper] {lindex $entry 0}]
 }
 
-# Net that a port's loads should join: the port net, or the output of the
-# port buffer that the flow put on it
+# Net that a port's loads should join: the output of the port buffer that
+# the flow put on it. The flow buffers only ports that have loads, so a scan
+# input without one gets its buffer here, at its pin.
 proc input_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  return $net
+  if {[llength [$net getITerms]]} {
+    error "$port has loads but no port buffer"
+  }
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Buffer $port with ${name}_buffer"
+  return $buffered
 }
 
 # Drive an output port from the end of a chain. The port is held low by a
