@@ -2,8 +2,10 @@
 
 # Spread the lanes' logic. At 0.62, run 3's lanes were packed to 55-69% of
 # a 21 x 20 um bin while the control strip and the corridor stayed nearly
-# empty, and most detailed-route markers lay in the densest lane.
-export PLACE_DENSITY = 0.52
+# empty, and most detailed-route markers lay in the densest lane. At 0.52
+# the placer still packed the fenced tables to that density in half their
+# strip, while the cells fill only 31% of the core outside the SRAMs.
+export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
