@@ -486,9 +486,14 @@ Changes since the freeze:
        store's bank address and enable registers across the die. The final
        report's worst endpoint is ``u_red.u_store.bank1_address[7]`` at
        -95.58 ps, quoted in the run 4 record (Timing on extracted parasitics)
+   * - Keep attributes on the request and index registers of each store and
+       on the bypass register of each color, with no change of function
+     - Run 4's synthesized netlist: flat synthesis had merged the three
+       stores' equal registers, so one ``request_address`` register, in
+       ``u_green``, drove all three stores' bank registers across the die
 
 With the read-request change, synthesis reports 48,827 cells and a chip area
 of 23,301.5 um2, against 49,185 cells and 23,363.8 um2 before it, and the
 fixed outline starts at 53.9% utilization. The write-request change adds ten
-flops to each store, 30 in all. It has not been synthesized or placed yet,
-so its cell count and utilization are not measured.
+flops to each store, 30 in all. With it and the keep attributes, synthesis
+for run 5 reports 48,755 cells and 23,319.4 um2.

@@ -85,8 +85,9 @@ Coverage and mutants
 ``signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants``
 passed coverage and mutants on commit ``fd65ce1``, again on commit
 ``3247431``, whose stores register the read request, and again on commit
-``321404a``, whose stores also register the write request. With the runs
-``reset_write`` and ``enable_change`` added to that RTL, it gave these
+``321404a``, whose stores also register the write request. On commit
+``633c6ab``, which adds the runs ``reset_write`` and ``enable_change`` and
+keeps each store's request registers apart in synthesis, it gave these
 figures:
 
 .. list-table::
