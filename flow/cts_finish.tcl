@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   $pin connect $parent
   set bank [regsub -all {[^a-z0-9]+} [$inst getName] _]
-  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx12f_ASAP7_75t_L \
+  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx12f_ASAP7_75t_SL \
     -location [list [expr {$pin_x / double($dbu) + 3.0}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name clkbuf_$bank -net_name clknet_$bank
   puts [format "Connect %s/clk through clkbuf_%s to %s" [$inst getName] $bank [$parent getName]]
