@@ -1,12 +1,13 @@
 # Clock tree settings
 
 # Build the tree from SLVT buffers, which cut the insertion delay at SS from
-# about 395 to 320 ps on run 4's placement, and the spread with it. Keep the
-# leaf clusters within 20 um for the clock slew at TT (run 4: 95.6 ps at a
-# lane register, limit 60).
+# about 395 to 320 ps on run 4's placement, and the spread with it. Leaf
+# clusters within 20 um made the tree builder drive 13 sinks on both sides
+# of the blue column from one buffer, at 150 ps of slew at SS, so they stay
+# at 40 um.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_DIAMETER = 40
 
 # Buffer long tree edges while the tree is built. In run 3's routed
 # database a BUFx8 of level 5 drove a leaf buffer 117 um away, whose input
