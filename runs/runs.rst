@@ -20,6 +20,9 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 4   875366d     tree      +4.5 ps    0.0 ps     +1.3 ps FF n/a      n/a   n/a            r04-read-register.rst
 4   875366d     groute    -150.5 ps  -14340 ps  -90.2 FF   0        n/a   8,594 + 16,758 r04-read-register.rst
 4   52a2420     final     -95.6 ps   -4999 ps   -78.8 FF   n/a      2824  8,594 + 16,758 r04-read-register.rst
+5   15296b6     placement -4.5 ps    -87.6 ps   0.0 ps     0.2006   n/a   7,939 + 16,758 r05-placement-route.rst
+5   8c1e979     tree      -29.9 ps   -136.0 ps  +1.5 ps FF n/a      n/a   n/a            r05-placement-route.rst
+5   8c1e979     groute    -58.9 ps   -772.2 ps  -8.6 FF    0        n/a   8,895 + 16,758 r05-placement-route.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
 Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics.
