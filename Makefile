@@ -42,10 +42,11 @@ CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_fin
   flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
 GROUTE_INPUTS := flow/route.mk flow/groute_prepare.tcl flow/groute_finish.tcl
 ROUTE_INPUTS := flow/route.mk flow/droute.mk
+ECO_INPUTS := flow/eco.tcl flow/timing_summary.tcl flow/cts.mk flow/droute.mk flow/dmu_flow.sdc flow/dmu_func.sdc
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
   flow/timing_summary.tcl flow/dmu_func.sdc
 
-.PHONY: all synth floorplan place report cts groute route final ci-place check-floorplan early signoff four-state scan-shift ci clean FORCE
+.PHONY: all synth floorplan place report cts groute route eco final ci-place check-floorplan early signoff four-state scan-shift ci clean FORCE
 all: report final
 
 synth: $(STAMPS)/synth
@@ -55,6 +56,7 @@ report: $(STAMPS)/report
 cts: $(STAMPS)/cts
 groute: $(STAMPS)/groute
 route: $(STAMPS)/route
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 # Rewrite a stage's hash file only when its inputs' content changed, so that
@@ -98,19 +100,30 @@ $(STAMPS)/groute: $(STAMPS)/cts $(STAMPS)/groute.hash
 	$(ORFS_ROUTE) do-5_1_grt
 	touch $@
 
-# Detailed route and filler cells
+# Detailed route and filler cells. Keep a copy of the routed database,
+# because the ECO installs its own result in its place.
 $(STAMPS)/route: $(STAMPS)/groute $(STAMPS)/route.hash
 	$(ORFS_ROUTE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	cp $(RESULTS)/5_route.sdc $(BUILD)/routed.sdc
+	touch $@
+
+# Timing repair on the routed database, installed where the final stage
+# reads the routed database
+$(STAMPS)/eco: $(STAMPS)/route $(STAMPS)/eco.hash
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco DMU_ROUTE_THREADS=$(ROUTE_THREADS)
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 # Final database, GDS, timing on extracted parasitics and layout picture
-$(STAMPS)/final: $(STAMPS)/route $(STAMPS)/final.hash
+$(STAMPS)/final: $(STAMPS)/eco $(STAMPS)/final.hash
 	$(ORFS_ROUTE) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final
-	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(BUILD)/routed.png $(REPORTS)/5_route_drc.rpt
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(BUILD)/routed.png $(REPORTS)/eco_drc.rpt
 	$(PYTHON_EXE) flow/clock_picture.py $(BUILD)/clock_lines.txt $(BUILD)/clock_tree.png
 	touch $@
 

@@ -1,0 +1,234 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join $::env(DMU_FLOW_DIR) timing_summary.tcl]
+
+# Read both corners and the routed database
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(DMU_BUILD_DIR)/routed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set summary [open $::env(DMU_BUILD_DIR)/eco_report.txt w]
+set start [clock seconds]
+
+# Write a line to the log and the report
+proc note {line} {
+  puts $line
+  puts $::summary $line
+  flush $::summary
+}
+
+# Return the minutes since the ECO started
+proc minutes {} {
+  return [format %.1f [expr {([clock seconds] - $::start) / 60.0}]]
+}
+
+# Extract the block, then read the result into both corners. ASAP7 has one
+# set of extraction rules, so one extraction serves the slow and the fast
+# corner alike. The extracted network is dropped from the database once it
+# is written, so that no database written later carries it.
+proc extract {spef} {
+  puts "Extracting parasitics into [file tail $spef]"
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  $::block destroyParasitics [$::block getNets]
+  foreach corner {slow fast} {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Return each signal net's pins with their cell, place and orientation
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Extract the routed database
+define_process_corner -ext_model_index 0 X
+extract $::env(RESULTS_DIR)/eco_routed.spef
+
+# Read the flow constraints against the built tree, then the parasitics
+# again, because a load set after them is timed wrongly until they are
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(DMU_FLOW_DIR)/dmu_flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+
+# Report the routed database
+note "Routed database, on extracted parasitics"
+dmu_cell_summary $summary
+dmu_timing_summary $summary
+
+# Remove the fillers and record the cells and the pins of every net
+log_cmd remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+# Repair setup, then hold, with the margins of the clock tree stage and the
+# global-route layer adjustments of the route stage
+source_step_tcl PRE GLOBAL_ROUTE
+log_cmd global_route -start_incremental
+puts "Repairing setup at [minutes] min"
+
+# Leave rebuffering and buffer removal out of the setup moves. Both build
+# trees from the global routes that are read back from the routed database's
+# guides. On run 4's database rebuffering failed on most nets (RSZ-0075) and
+# then stopped the repair (RSZ-0074), and buffer removal crashed.
+repair_timing_helper -setup -sequence "vt_swap sizeup swap clone split"
+puts "Repairing hold at [minutes] min"
+repair_timing_helper -hold
+
+# Count the cells that the repair added, resized and removed
+set added 0
+set resized 0
+set added_masters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    dict incr added_masters $master
+  } elseif {[dict get $masters $name] ne $master} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+note [format "Repair: %d cells added, %d resized, %d removed, after %s min" $added $resized $removed [minutes]]
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] {
+  note [format "  added %5d %s" $count $master]
+}
+
+# Report the repaired netlist before routing. The changed nets are timed
+# on their global routes here, the rest on the extracted parasitics.
+note "After repair, before routing"
+dmu_timing_summary $summary
+
+# Legalize the new and resized cells only. Every other placed cell is
+# locked meanwhile, so that its wiring stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wiring of every net whose pins changed or moved. The repair
+# drops it itself as it edits a net, so this only catches a net that it
+# missed.
+set changed 0
+set dropped 0
+dict for {name terms} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+note "Nets changed: $changed, of which $dropped still had wiring, now dropped"
+log_cmd global_route -end_incremental
+
+# Write the repaired and legalized database before routing
+log_cmd write_db $::env(DMU_BUILD_DIR)/eco_placed.odb
+
+# Route on the route stage's threads and iteration bound. The router
+# assigns tracks and runs its iterations over the whole design again, and on
+# run 4's database its memory grew about as in the route stage.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set threads [ord::thread_count]
+set_thread_count $::env(DMU_ROUTE_THREADS)
+
+# A new cell can take the only access point of an untouched neighbour's pin,
+# and the router then stops with DRT-1231. Drop the wiring of the nets named
+# in that error as well and route again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  puts "Detailed routing, attempt $attempt, at [minutes] min"
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error $message
+  }
+  set nets {}
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $output] {
+    foreach word [regexp -all -inline {[^\s()]+} $line] {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "DRT-1231 names no pin of a net"
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    note "Wiring dropped on [$net getName] after DRT-1231"
+  }
+}
+set_thread_count $threads
+note "Detailed routing ended after $attempt attempts, at [minutes] min"
+
+# Count the router's markers
+set markers 0
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "DRC"} {
+    set markers [$category getMarkerCount]
+  }
+}
+note "Router markers: $markers"
+
+# Check antennas on the new wiring
+note "Nets over the antenna rules: [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]"
+
+# Fill and connect the supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Report the ECO result on freshly extracted parasitics
+extract $::env(RESULTS_DIR)/eco.spef
+note "After the ECO, on extracted parasitics"
+dmu_cell_summary $summary
+dmu_timing_summary $summary
+foreach corner {slow fast} side {max min} {
+  report_checks -scenes $corner -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $::env(REPORTS_DIR)/eco_worst_$side.rpt
+}
+note "ECO finished after [minutes] min"
+close $summary
+
+# Write the database and its constraints
+log_cmd write_db $::env(DMU_BUILD_DIR)/eco.odb
+log_cmd write_sdc -no_timestamp $::env(DMU_BUILD_DIR)/eco.sdc

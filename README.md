@@ -106,6 +106,7 @@ Other targets:
 | `make place` | floorplan, power grid, scan and placement, `build/flow/placed.odb` |
 | `make report` | placed timing, density and picture |
 | `make groute`, `make route`, `make final` | clock trees, global and detailed routing, GDS and the final reports |
+| `make eco` | timing repair on the routed database, `build/flow/eco.odb` with `build/flow/eco_report.txt`, which the final stage then takes as its routed database |
 | `make signoff` | the whole design to GDS, then `signoff run` and the project's own checks |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make check-layout` | the Vt mix and outline of `build/flow/final.odb` (`LAYOUT_DB=` for another) |
