@@ -126,3 +126,133 @@ Cells, SLVT share                           58,986, 9.5%     62,462, 8.8%
 The worst setup endpoints after repair are in the blue lane's voltage-to-code
 adders (``u_blue.u_lane.voltage_code.sum_4``), at -47.9 ps when repair gave
 up on them.
+
+Detailed route
+--------------
+
+The flow now lets the router run to its own end. That run was started on 14
+threads and stopped in its first iteration, because it could not end in
+this session, and the routed database was made by a second run bounded at
+two iterations on the command line (``DETAILED_ROUTE_END_ITERATION=1``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16653.
+   [INFO DRT-0199]   Number of violations = 2300.
+   [INFO DRT-0267] cpu time = 14:59:55, elapsed time = 01:24:04, memory = 29323.16 (MB), peak = 33501.46 (MB)
+
+=========================================== ================ ================
+Figure                                      Run 4            Run 5
+=========================================== ================ ================
+Violations after the first iteration        20,248           16,653
+First iteration, elapsed on 14 threads      39.7 min         33.6 min
+Markers after the second iteration          2,824            2,300
+Markers in the table strips                 1,363            1,412
+Markers elsewhere                           1,461            888
+Both iterations, elapsed                    99.1 min         84.1 min
+=========================================== ================ ================
+
+Outside the table strips the markers fell by 39%. In the strips they did
+not fall: 1,412 of the 2,300 lie within 1 um of the three strips, at
+mid-height, where the placer packed the table registers to the target
+density. M2 end-of-line keep-outs (630) and M3 spacing (256) still lead.
+The markers on M6 over the SRAMs fell from 132 to 49. The tables are the
+next routing change: their registers need room of their own, for example
+padding for the table cells alone during placement, since neither a larger
+fence nor a lower target density thinned them.
+
+.. image:: r05-routed.png
+   :width: 100%
+
+Timing on extracted parasitics
+------------------------------
+
+The final stage ran on the routed database without the ECO stage, which was
+added to the flow during this run and has not yet completed a detailed
+route (see below).
+
+=========================================== ================ ================
+Figure                                      Run 4            Run 5
+=========================================== ================ ================
+Setup WNS at SS                             -95.6 ps         -37.5 ps
+Setup TNS at SS                             -4,999 ps        -168.8 ps
+Setup endpoints missed at SS                186              10
+Hold WNS at SS                              -32.9 ps         -15.2 ps
+Hold WNS at FF                              -78.8 ps         -12.4 ps
+Hold endpoints missed at FF                 766              9
+Register tree spread at SS                  158.5 ps         105.6 ps
+Worst register clock slew at SS             99.9 ps          57.8 ps
+=========================================== ================ ================
+
+The worst setup path now lies inside the blue lane, from the pixel delay line
+into the gamma stage's low product. Two hold buffers that repair put on the
+global-route parasitics sit ahead of a fan-out of four, so they delay the
+setup path as well (0.12 ns of the path):
+
+.. code-block:: text
+
+   Startpoint: u_blue.u_lane.pixel_delay.stage[1].data[1]$_DFF_P_
+   Endpoint: u_blue.u_lane.gamma.product_low_3[18]$_DFF_P_
+        1    0.7365    0.0122    0.0323    0.4487 ^ hold23052/Y (BUFx2_ASAP7_75t_R)
+        4   11.3701    0.0540    0.0341    0.4828 ^ place14719/Y (BUFx3_ASAP7_75t_L)
+        1   15.2701    0.1243    0.0896    0.5724 ^ hold23053/Y (BUFx2_ASAP7_75t_R)
+                                          -0.0375   slack (VIOLATED)
+
+The worst hold path runs from the port ``scan_in[16]`` through its new input
+buffer to a scan input of the AXI slave. The flow's constraints give the
+scan inputs no input delay, so no repair saw it.
+
+Sign-off
+--------
+
+``make final`` and then ``signoff run signoff/dmu.toml -j 12`` ran on the
+final database, with the project's own checks beside it. Sign-off ran every
+check to its end in 21 minutes and gave SIGNOFF OPEN: 22 checks pass, and
+routing, drc, lvs, slack, clocks, electrical and record stay open.
+
+=========== ====================================== ================================
+Check       Run 4                                  Run 5
+=========== ====================================== ================================
+routing     2,197 violations, 228 shorts           1,755 violations, 195 shorts
+drc         14 rules                               8 rules
+lvs         100 shorts                             100 shorts
+slack       setup -95.6 ps SS, hold -79.1 ps FF    setup -37.5 ps SS, hold -15.2 ps SS
+clocks      port skew 89.5 ps SS, slew 95.6 ps     port skew 54.3 ps SS, 11 of 877 over; slew passes
+electrical  80 pins over 320 ps at SS              15 pins over at SS (worst 326.7 ps); every port buffered
+IR drop     1.13% VDD, 1.23% VSS                   2.31% VDD, 1.54% VSS
+Power (TT)  78.30 mW                               81.09 mW
+=========== ====================================== ================================
+
+The drop rose as the doubled strap pitch predicted and stays within 3%. The
+15 pins over the slew limit are ``scan_en`` loads at the blue store's word
+register gate and its neighbours. The LVS shorts are the router's. The own
+checks passed on the final database: the floorplan and scan check, the Vt
+mix and outline check (SLVT 8.83% of 62,462 cells, aspect 1.4000), the
+four-state reset simulation (12 of 12) and the scan shift simulation of the
+final netlist (17 of 17 chains). The TT leakage is 142.95 uW in the cells
+(104.5 uW of it SLVT, the clock tree among them) and 773.4 uW estimated for
+the SRAMs.
+
+The ECO stage
+-------------
+
+The stage (``make eco``) extracts the routed database, repairs setup and
+hold at both corners, legalizes only new and resized cells and routes again
+incrementally. It ran on a copy of run 4's routed database on 4 threads.
+Repair took setup at SS from -95.6 to -9.0 ps and hold at FF from -78.8 to
+-34.9 ps (30 endpoints) on parasitics that were extracted for the untouched
+nets and estimated for the 5,716 changed ones. Its detailed route was
+stopped at 13 GB in the first iteration, because the router assigns tracks
+over the whole design again and needs about as much memory and time as the
+route stage. No ECO result has been through the final stage yet.
+
+Next changes
+------------
+
+* Give the table registers room of their own in placement, since the
+  markers that remain sit where they are packed.
+* Constrain the scan inputs in the flow, so that repair sees their hold.
+* Keep hold repair off shared nets that carry setup-critical paths, or let
+  the ECO stage recover them.
+* Build the tree to its written plan, with the port registers balanced
+  after it, and run the ECO stage on a routed database to its end.

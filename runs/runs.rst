@@ -23,6 +23,7 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 5   15296b6     placement -4.5 ps    -87.6 ps   0.0 ps     0.2006   n/a   7,939 + 16,758 r05-placement-route.rst
 5   8c1e979     tree      -29.9 ps   -136.0 ps  +1.5 ps FF n/a      n/a   n/a            r05-placement-route.rst
 5   8c1e979     groute    -58.9 ps   -772.2 ps  -8.6 FF    0        n/a   8,895 + 16,758 r05-placement-route.rst
+5   8c1e979     final     -37.5 ps   -168.8 ps  -12.4 FF   n/a      2300  8,895 + 16,758 r05-placement-route.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
-Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics.
+Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics. Run 5's final row comes from a detailed route bounded at two iterations on the command line, since the flow's unbounded route could not end within the session.

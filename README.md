@@ -7,48 +7,49 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Routed layout of run 4, M3 to M7, with the router's markers in red](runs/r04-routed.png)
+![Routed layout of run 5, M3 to M7, with the router's markers in red](runs/r05-routed.png)
 
 The design is **not signed off**. The RTL, model and testbench pass, and the
-RTL is frozen with its outline (a die of 253.26 x 180.90 um), with one change
-since the freeze that a report called for (the plan, "RTL freeze"). Run 4
-went from synthesis through detailed routing, bounded at two iterations, to a
-final database and GDS, and the whole sign-off ran on it in both modes at
-every corner. It ended in SIGNOFF OPEN: 22 checks pass, and routing, DRC,
-LVS, slack, clocks, electrical and the record stay open. 2,824 router markers
-are left, setup misses by 95.6 ps at SS and hold by 79.1 ps at FF on
-extracted parasitics, and no repair has run on the routed database. The run
-records (`runs/r03-route-signoff.rst`, `runs/r04-read-register.rst`) give
-the causes and the next changes.
+RTL is frozen with its outline (a die of 253.26 x 180.90 um), with the
+changes since the freeze that reports called for (the plan, "RTL freeze").
+Run 5 went from synthesis through detailed routing, bounded at two
+iterations on the command line, to a final database and GDS, and the whole
+sign-off ran on it in both modes at every corner. It ended in SIGNOFF OPEN:
+22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and the
+record stay open. 2,300 router markers are left, most of them at the table
+strips, setup misses by 37.5 ps at SS and hold by 15.2 ps on extracted
+parasitics, and the ECO stage on the routed database has not yet completed
+a route. The run records (`runs/r04-read-register.rst`,
+`runs/r05-placement-route.rst`) give the causes and the next changes.
 
 ## Targets
 
-Figures come from run 4's final database and whole sign-off run (flow at
-commit `52a2420`) unless noted. The bench figures come from
-`signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants` on
-commit `3247431`, whose RTL is the frozen RTL with the one change that the
-plan lists under "RTL freeze".
+Figures come from run 5's final database and whole sign-off run (RTL at
+commit `633c6ab`, flow at commit `8c1e979`) unless noted. The bench figures
+come from `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
+on commit `633c6ab`, and the same checks passed again in run 5's whole
+sign-off run.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 9 of 9 bench runs pass, every output pixel compared | met on RTL |
+| Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS -95.6 ps, TNS -4,998 ps, 186 endpoints, on extracted parasitics without repair | open |
-| Hold | SS and FF | -33.0 ps at SS, -79.1 ps at FF (767 endpoints) without repair | open |
-| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | 95.6 ps at a lane register; port skew 89.5 ps at SS, register spread 158.5 ps | open |
-| Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze, 53.9% after the read-request change (floorplan check allows 0.54 +- 0.005) | met |
+| Core clock | 841.8 ps at SS with OCV | WNS -37.5 ps, TNS -168.8 ps, 10 endpoints, on extracted parasitics, with repair after the tree and on global-route parasitics | open |
+| Hold | SS and FF | -15.2 ps at SS, -12.4 ps at FF (9 endpoints), worst from `scan_in[16]` | open |
+| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | slew passes; port skew 54.3 ps at SS (11 of 877 registers over), register spread 105.6 ps | open |
+| Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
 | Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
-| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 2,197 violations and 228 shorts by sign-off's count | open |
-| DRC and LVS | clean | markers in 14 rules; 100 shorts in LVS | open |
-| SLVT share | at most 25% of cells | 9.51% of 58,986 | met so far |
-| RVT share after the ECO | at least 30% | 62.1% before any ECO | not run |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | 1.13% on VDD, 1.23% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
-| Power | reported | 78.30 mW on the workload at TT, 50.0 mW of it the SRAM model (estimate) | recorded |
-| Coverage | 90% lines and branches | passes (signoff coverage) | met |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 48,821 synthesized (`synth_cells`), 58,986 routed | recorded |
-| TT leakage before and after the ECO | reported | 90.7 uW in the cells and 773.4 uW estimated for the SRAMs on the final database (`make leakage`); the ECO has not run | open |
+| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 1,755 violations and 195 shorts by sign-off's count | open |
+| DRC and LVS | clean | markers in 8 rules; 100 shorts in LVS | open |
+| SLVT share | at most 25% of cells | 8.83% of 62,462 | met so far |
+| RVT share after the ECO | at least 30% | 63.6% before any ECO | not run |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.31% on VDD, 1.54% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | 81.09 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
+| Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
+| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 62,462 routed | recorded |
+| TT leakage before and after the ECO | reported | 142.95 uW in the cells and 773.4 uW estimated for the SRAMs on the final database (`make leakage`); the ECO has not run | open |
 
 ## What is closed and what is open
 
@@ -56,38 +57,40 @@ Closed:
 
 - the specification (`doc/plan.rst`) with RTL freeze and the outline, the
   interface description (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`);
+  (`doc/design_review.rst`, with the cases of both reviews);
 - the full-size RTL, the reference model with its self-test, and the
   testbench, which pass `signoff run --only lock,design,bench,coverage,mutants`;
+- a proof that the write data register holds each beat until the macros
+  take it (`make formal`);
 - the project's own checks: the four-state reset simulation, the scan shift
   simulation through all 17 chains, the floorplan check, and the Vt mix and
   outline check, each seen to fail on a bad input (`doc/verification.rst`);
 - constraints for both modes and the flow to a routed GDS (`make final`),
-  with the early sign-off passing on the placed database;
-- a whole sign-off run in both modes on run 4's routed database, with every
+  with repair after the tree and on global-route parasitics, and the early
+  sign-off passing on the placed database;
+- a whole sign-off run in both modes on run 5's routed database, with every
   miss listed in `signoff/pending`, and the project's own checks on the same
   database;
-- static IR drop and power on run 4's routed database.
+- static IR drop and power on run 5's routed database.
 
 Open, with their rows in `signoff/pending`:
 
-- timing: the worst setup paths run from the fill port's write decision to
-  every store's bank registers across the die, and no repair has run on the
-  routed database;
-- clock tree: port-register skew and register clock slew are over their
-  limits after routing;
-- detailed routing: the router is bounded at two iterations and leaves 2,824
-  markers, most of them at the table strips, so routing, DRC and LVS fail;
-- electrical: slew over the limit on 80 pins at SS, and three scan inputs
-  without an input buffer;
-- the timing ECO, the Vt-recovery ECO and leakage after it, and the hand-off
-  views.
+- detailed routing: the flow lets the router run to its own end, which
+  takes longer than a session, so run 5 was bounded at two iterations; 1,412
+  of its 2,300 markers sit at the table strips, so routing, DRC and LVS fail;
+- timing: setup misses inside the blue lane behind hold buffers on a shared
+  net, and hold from `scan_in[16]`, which the flow leaves unconstrained;
+- clock tree: port-register skew is over its limit;
+- electrical: slew over the limit on 15 `scan_en` pins at SS;
+- the ECO stage (`make eco`) is in the flow but has not completed a route on
+  any database, and the Vt-recovery ECO, leakage after it and the hand-off
+  views have not started.
 
 ## Building and testing
 
 You need the `signoff` command (the project's sign-off tool), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
+Icarus Verilog, SymbiYosys for `make formal`, KLayout with its Python module, and Python 3 with NumPy.
 
 Run the tests as CI does:
 
@@ -96,7 +99,9 @@ Run the tests as CI does:
 This runs the model's self-test, the function checks of `signoff`
 (lock, design, bench, coverage, mutants), the flow through placement with its
 checks, the floorplan check and the early sign-off. A run in a fresh clone
-took about 17 minutes on this 15-core machine, 11 of them in the flow.
+took about 18 minutes on this 15-core machine when it was otherwise idle
+(commit `3a2145a`). A fresh clone of commit `8f586e8` passed too, in 75
+minutes at low priority beside a detailed route.
 
 Other targets:
 
@@ -108,6 +113,7 @@ Other targets:
 | `make groute`, `make route`, `make final` | clock trees, global and detailed routing, GDS and the final reports |
 | `make eco` | timing repair on the routed database, `build/flow/eco.odb` with `build/flow/eco_report.txt`, which the final stage then takes as its routed database |
 | `make signoff` | the whole design to GDS, then `signoff run` and the project's own checks |
+| `make formal` | the proof that the write data register holds each beat until the macros take it (SymbiYosys) |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make check-layout` | the Vt mix and outline of `build/flow/final.odb` (`LAYOUT_DB=` for another) |
 | `make leakage` | the leakage at TT of the same database |
