@@ -386,11 +386,96 @@ pins on M9, joined to the M1 and M2 rails by M5 and M6 straps.
 Clocks, scan and Vt
 -------------------
 
-The ``clk`` trunk enters from the west edge and ends in the green lane region
-at mid-height, clear of the SRAM columns. The SRAM clock pins are joined to
-the register tree after the tree is built. The ``axi_clk`` tree is built to
-the ``clk`` tree's insertion delay at the crossing registers, within about
-30 ps. Clock gates are ICG cells with their scan enable on ``scan_en``.
+The ``clk`` tree has three parts, built by the tree builder and then
+balanced by the flow on placement parasitics:
+
+================= =============================================================
+Part              Plan
+================= =============================================================
+Trunk             From the ``clk`` pin on the west edge along mid-height, with
+                  one buffer in the control strip, one in the red lane, and
+                  the rest with the register tree's root in the green lane
+                  region, clear of the SRAM columns and their pin edges.
+Register tree     An H-tree of four or five levels below the root. A leaf
+                  takes up to 20 registers within 20 um, and no tree edge runs
+                  over 60 um without a buffer.
+Gate tree         The 160 clock gates, 153 of them the table gates in
+                  ``u_config.u_tables_*``, sit on a tree of their own in
+                  clusters of up to 20 within 20 um. Each gate drives a small
+                  tree of its own registers.
+SRAM clock pins   Each is joined after balancing through its own buffer to
+                  the net above the nearest leaf, so the SRAM is clocked at
+                  the registers' depth.
+================= =============================================================
+
+All clock buffers are SLVT: BUFx12f and BUFx8 in the tree, BUFx2 as delay
+buffers and BUFx4f for lifted registers and the ``axi_clk`` delay. SLVT cuts
+the insertion delay, and with it the part of the spread that comes from
+differences in wire and load between branches. The clock buffers are about
+1,500 cells, well inside the SLVT share.
+
+The tree builder balances the gate tree against the register tree only
+coarsely, so the flow measures every register's clock arrival at SS, TT and
+FF after the tree and corrects it in three passes. Where a pass weighs the
+corners, it takes the mean of the three offsets, each scaled to SS.
+
+1. Each clock gate's registers are brought to the mean of the registers
+   behind no gate, within 12 ps, by delay buffers in front of the gate's
+   clock pin or by moving the gate one buffer up its tree.
+2. Leaf nets that arrive more than 25 ps before the mean get delay buffers.
+   No leaf is moved up, because the added load on the upper nets makes their
+   other branches late.
+3. The port registers are brought within 15 ps of their own mean. Early ones
+   get a delay buffer on their clock pins. Late ones move to a buffer of their
+   own, fed from two levels above their leaf within 80 um. A port register is
+   one whose D input is reached from an input port or whose Q output reaches
+   an output port, the scan ports included and clocks, resets and
+   ``scan_en`` left out, as sign-off counts them.
+
+Before these passes, a leaf net whose register clock slew exceeds 40 ps at TT
+is split in two, with the far half of its registers on a copy of its buffer.
+
+The ``axi_clk`` tree is then delayed at its root until its crossing registers
+are clocked within 15 ps of those of ``clk``, on the mean of the three
+corners. Clock gates are ICG cells with their scan enable on ``scan_en``.
+
+Routing added about 35% to the register spread in run 4 (117.2 ps at SS after
+the tree, 158.5 ps routed), and it raised the worst register clock slew at TT
+from 53 to 96 ps. The targets after the tree leave room for that under
+sign-off's limits:
+
+=============================== ==================== ===========================
+Figure                          After the tree       Sign-off, routed
+=============================== ==================== ===========================
+``clk`` insertion delay at SS   about 330 ps mean    none
+Register spread at SS           at most 60 ps        none
+Port registers from their mean  within 30 ps at SS,  within 42.1 ps (5% of the
+                                TT and FF            period) at SS, TT and FF
+Register clock slew at TT       at most 40 ps        at most 60 ps
+=============================== ==================== ===========================
+
+The tree stage was run to this plan on run 4's placed database, which was
+placed with the earlier fences. The figures below are on placement
+parasitics, at SS unless noted, against run 4's tree on the same database.
+Nothing was routed.
+
+=============================== ==================== ===========================
+Figure                          Run 4's tree         This plan
+=============================== ==================== ===========================
+``clk`` insertion delay, mean   398.2 ps             332.3 ps
+Register spread                 117.2 ps             52.0 ps
+Port registers from their mean  66.8, 57.4, 52.3 ps  22.1, 23.4, 25.5 ps
+(SS, TT, FF)
+Worst register clock slew, TT   53.0 ps              39.7 ps
+Hold before repair, FF          -88.0 ps, 3,106      -62.1 ps, 2,454 endpoints
+                                endpoints
+Hold buffers added by repair    7,238                6,160
+Clock buffers, SLVT share       1,047, 9.5%          1,516, 12.2%
+Tree stage time                 6.3 min, 8 threads   18.6 min, 4 threads
+=============================== ==================== ===========================
+
+After repair, setup at SS is met with 5.4 ps to spare, and three scan-shift
+hold endpoints stay 0.4 to 3.2 ps short at FF after legalization.
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.

@@ -8,6 +8,328 @@ set dbu [dict get $layout dbu]
 lassign [dict get $layout core] core_x0 core_y0 core_x1 core_y1
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
+# Return the pin that drives a pin's net
+proc dmu_driver {pin} {
+  set iterator [[$pin net] pin_iterator]
+  set found ""
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver]} {
+      set found $other
+      break
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+# Return the clock input of the buffer or clock gate that drives a pin, or
+# "" where a port or another cell drives it
+proc dmu_feeding_pin {pin} {
+  set driver [dmu_driver $pin]
+  if {$driver eq "" || [$driver is_top_level_port]} {
+    return ""
+  }
+  set instance [$driver instance]
+  set cell [get_property $instance ref_name]
+  if {[string match BUF* $cell]} {
+    return [$instance find_pin A]
+  }
+  if {[string match ICG* $cell]} {
+    return [$instance find_pin CLK]
+  }
+  return ""
+}
+
+# Return 1 if a pin's net feeds no buffer or clock gate
+proc dmu_is_leaf_net {pin} {
+  set iterator [[$pin net] pin_iterator]
+  set leaf 1
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_top_level_port] || ![$other is_load]} continue
+    set cell [get_property [$other instance] ref_name]
+    if {[string match BUF* $cell] || [string match ICG* $cell]} {
+      set leaf 0
+      break
+    }
+  }
+  $iterator finish
+  return $leaf
+}
+
+# Return a pin's location in um
+proc dmu_pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Put delay buffers in front of pins on one net
+proc dmu_delay_pins {pins count} {
+  set location [dmu_pin_location [lindex $pins 0]]
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::dmu_balance_count
+    insert_buffer -load_pins $pins -buffer_cell $::dmu_delay_cell -location $location \
+      -buffer_name clkbuf_delay_$::dmu_balance_count -net_name clknet_delay_$::dmu_balance_count
+  }
+}
+
+# Move a pin to the net one buffer above its own, if that buffer's driver
+# lies within reach
+proc dmu_advance_pin {pin} {
+  set above [dmu_feeding_pin $pin]
+  if {$above eq "" || ![string match BUF* [get_property [$above instance] ref_name]]} {
+    return 0
+  }
+  set source [dmu_driver $above]
+  if {$source eq "" || [$source is_top_level_port]} {
+    return 0
+  }
+  lassign [dmu_pin_location $pin] x y
+  lassign [dmu_pin_location $source] source_x source_y
+  if {abs($x - $source_x) + abs($y - $source_y) > $::dmu_reach} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [sta::sta_to_db_net [$above net]]
+  $iterm disconnect
+  $iterm connect $net
+  return 1
+}
+
+# Return {corner ps} of the mean arrival of some pins
+proc dmu_mean {arrivals pins} {
+  set sums {}
+  set count 0
+  foreach pin $pins {
+    if {![dict exists $arrivals $pin]} continue
+    dict for {corner value} [dict get $arrivals $pin] {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+    }
+    incr count
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+
+# Return a group's offset from the target in ps at SS, the mean of the
+# offsets at each corner scaled to SS
+proc dmu_offset {mean target} {
+  set offsets {}
+  dict for {corner value} $mean {
+    lappend offsets [expr {($value - [dict get $target $corner]) * [dict get $target slow] / [dict get $target $corner]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+# Shift groups of register clock pins toward a target arrival at SS. A group
+# is {handle pins}: early groups get delay buffers in front of the handle,
+# or in front of the pins where the handle is empty, and late groups have
+# the handle moved one buffer up. Return the number of groups changed.
+proc dmu_balance_groups {label groups arrivals target tolerance {advance 1}} {
+  set early 0
+  set advanced {}
+  foreach {handle pins} $groups {
+    set mean [dmu_mean $arrivals $pins]
+    if {![dict size $mean]} continue
+    set offset [dmu_offset $mean $target]
+    if {$offset < -$tolerance} {
+      set count [expr {max(1, round(-$offset / $::dmu_delay_step))}]
+      dmu_delay_pins [expr {$handle eq "" ? $pins : [list $handle]}] $count
+      incr early
+    } elseif {$offset > $tolerance && $advance} {
+      lappend advanced $handle $pins
+    }
+  }
+
+  # Move pins only after every insertion. insert_buffer stops with EST-0104
+  # on a net that was changed by hand since the last estimate.
+  set late 0
+  foreach {handle pins} $advanced {
+    if {$handle eq ""} {
+      incr late [dmu_lift_pins $pins]
+    } else {
+      incr late [dmu_advance_pin $handle]
+    }
+  }
+  puts [format "Balance %s: target %.1f ps at SS, %d of %d groups delayed, %d of %d late ones moved up" $label \
+    [dict get $target slow] \
+    $early [expr {[llength $groups] / 2}] $late [expr {[llength $advanced] / 2}]]
+  return [expr {$early + $late}]
+}
+
+# Return {handle pins ...} of the clock gates, each with its registers
+proc dmu_gate_groups {arrivals} {
+  set gates {}
+  dict for {pin corners} $arrivals {
+    set handle [dmu_feeding_pin $pin]
+    while {$handle ne "" && ![string match ICG* [get_property [$handle instance] ref_name]]} {
+      set handle [dmu_feeding_pin $handle]
+    }
+    if {$handle ne ""} {
+      dict lappend gates $handle $pin
+    }
+  }
+  return $gates
+}
+
+# Return {handle pins ...} of the leaf nets, each with its registers. The
+# handle is the leaf buffer's input, or empty where the net feeds other
+# buffers too.
+proc dmu_leaf_groups {arrivals} {
+  set nets {}
+  dict for {pin corners} $arrivals {
+    dict lappend nets [$pin net] $pin
+  }
+  set groups {}
+  dict for {net pins} $nets {
+    set handle [dmu_feeding_pin [lindex $pins 0]]
+    if {$handle ne "" && ![dmu_is_leaf_net [lindex $pins 0]]} {
+      set handle ""
+    }
+    lappend groups $handle $pins
+  }
+  return $groups
+}
+
+# Return {"" pins ...} of some registers, by net
+proc dmu_net_groups {arrivals} {
+  set nets {}
+  dict for {pin corners} $arrivals {
+    dict lappend nets [$pin net] $pin
+  }
+  set groups {}
+  dict for {net pins} $nets {
+    lappend groups "" $pins
+  }
+  return $groups
+}
+
+# Add a buffer on a net, placed at a location in um, and move some
+# instance pins to its output
+proc dmu_add_buffer {name cell net location iterms} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_$name]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $inst
+}
+
+# Return the mean location in um of some pins
+proc dmu_centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [dmu_pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Hang late register clock pins on a buffer of their own, fed from the net
+# two buffers above their own, so that they skip one buffer of the tree
+proc dmu_lift_pins {pins} {
+  set leaf [dmu_feeding_pin [lindex $pins 0]]
+  if {$leaf eq "" || ![string match BUF* [get_property [$leaf instance] ref_name]]} {
+    return 0
+  }
+  set above [dmu_feeding_pin $leaf]
+  if {$above eq "" || ![string match BUF* [get_property [$above instance] ref_name]]} {
+    return 0
+  }
+  set source [dmu_driver $above]
+  if {$source eq "" || [$source is_top_level_port]} {
+    return 0
+  }
+  set location [dmu_centroid $pins]
+  lassign $location x y
+  lassign [dmu_pin_location $source] source_x source_y
+  if {abs($x - $source_x) + abs($y - $source_y) > $::dmu_reach} {
+    return 0
+  }
+  incr ::dmu_balance_count
+  dmu_add_buffer lift_$::dmu_balance_count $::dmu_lift_cell [sta::sta_to_db_net [$above net]] $location \
+    [lmap pin $pins {sta::sta_to_db_pin $pin}]
+  return 1
+}
+
+# Split a leaf net whose far registers see a slow clock edge: the half of
+# its registers away from the leaf buffer move to a copy of that buffer,
+# fed from the same net
+proc dmu_split_leaf {pins} {
+  set leaf [dmu_feeding_pin [lindex $pins 0]]
+  if {$leaf eq "" || ![string match BUF* [get_property [$leaf instance] ref_name]] || [llength $pins] < 4} {
+    return 0
+  }
+  set xs [lmap pin $pins {lindex [dmu_pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [dmu_pin_location $pin] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [dmu_pin_location $pin] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  set leaf_position [lindex [dmu_pin_location $leaf] $axis]
+  set low_distance [expr {abs([lindex [dmu_centroid $low] $axis] - $leaf_position)}]
+  if {$low_distance < abs([lindex [dmu_centroid $high] $axis] - $leaf_position)} {
+    set near $low
+    set far $high
+  } else {
+    set near $high
+    set far $low
+  }
+  incr ::dmu_balance_count
+  dmu_add_buffer split_$::dmu_balance_count [get_property [$leaf instance] ref_name] \
+    [sta::sta_to_db_net [$leaf net]] [dmu_centroid $far] [lmap pin $far {sta::sta_to_db_pin $pin}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [dmu_centroid $near] x y
+  [sta::sta_to_db_inst [$leaf instance]] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  return 1
+}
+
+# Split every leaf net with a register clock slew over a limit at a corner
+proc dmu_split_slow_leaves {corner limit} {
+  set keys(-scenes) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[dmu_pin_slew $pin $scenes] > $limit} {
+      dict set nets [$pin net] 1
+    }
+  }
+  set split 0
+  foreach net [dict keys $nets] {
+    set pins {}
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {![$pin is_top_level_port] && [$pin is_load] && [sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+    $iterator finish
+    if {[dmu_is_leaf_net [lindex $pins 0]]} {
+      incr split [dmu_split_leaf $pins]
+    }
+  }
+  puts "Split $split of [dict size $nets] leaf nets with a clock slew over $limit ps at $corner"
+  return $split
+}
+
 # No clock-net buffering after the tree: in run 2, repair_clock_nets
 # -max_wire_length 40 added up to 145 ps to single branches and spread the
 # register arrivals over 212.5 ps. The table registers are now placed in
@@ -52,6 +374,68 @@ foreach inst $trunk x $stops {
     [expr {$x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
 }
 
+# Time the tree as built
+set ::clock_tree_built 1
+read_sdc $::env(DMU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set crossing [dmu_crossing_registers]
+puts "[llength $crossing] registers on paths between clk and axi_clk"
+set summary [open $::env(DMU_BUILD_DIR)/cts_report.txt w]
+puts $summary "After the tree builder"
+dmu_clock_summary $summary $crossing
+
+# Split leaf nets whose far registers see a slow clock edge. Sign-off holds
+# the clock slew to 60 ps at TT, and routing raised the worst one from 53 to
+# 96 ps in run 4, so leaves are kept to 40 ps here.
+set ::dmu_balance_count 0
+dmu_split_slow_leaves typical 40
+estimate_parasitics -placement
+
+# Balance each clock gate's registers against the registers behind no gate,
+# within 12 ps. Each offset is the mean of the three corners' offsets, each
+# scaled to SS, so that no corner is left far out.
+set ::dmu_delay_cell BUFx2_ASAP7_75t_SL
+set ::dmu_delay_step 10.0
+set ::dmu_reach 60.0
+for {set round 1} {$round <= 3} {incr round} {
+  set registers [dmu_arrivals clk]
+  set arrivals $registers
+  set gates [dmu_gate_groups $arrivals]
+  foreach {handle pins} $gates {
+    foreach pin $pins {
+      dict unset arrivals $pin
+    }
+  }
+  set target [dmu_mean $arrivals [dict keys $arrivals]]
+  if {![dmu_balance_groups gates $gates $registers $target 12]} break
+  estimate_parasitics -placement
+}
+
+# Delay the leaf nets that arrive over 25 ps before the mean. No leaf is
+# moved up the tree: in a trial that did so, the added load on the upper
+# nets made their other branches late and the spread grew from 68 to 116 ps.
+for {set round 1} {$round <= 2} {incr round} {
+  set arrivals [dmu_arrivals clk]
+  set target [dmu_mean $arrivals [dict keys $arrivals]]
+  if {![dmu_balance_groups leaves [dmu_leaf_groups $arrivals] $arrivals $target 25 0]} break
+  estimate_parasitics -placement
+}
+
+# Balance the port registers within 15 ps of their mean, leaving room under
+# sign-off's 42.1 ps for routing. Late ones are lifted onto a buffer of their
+# own, fed from within 80 um.
+set ::dmu_lift_cell BUFx4f_ASAP7_75t_SL
+set ::dmu_reach 80.0
+set ports [dict keys [dmu_arrivals clk [dmu_port_registers]]]
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [dmu_pin_arrivals clk $ports]
+  set target [dmu_mean $arrivals [dict keys $arrivals]]
+  if {![dmu_balance_groups ports [dmu_net_groups $arrivals] $arrivals $target 15]} break
+  estimate_parasitics -placement
+}
+puts "$::dmu_balance_count buffers added to balance the tree"
+
 # Hang each SRAM clock pin on a buffer of its own, fed from the net above
 # the nearest leaf of the register tree. Its 25 fF pin on a shared leaf
 # broke the clock slew limit, and this keeps the SRAM at the registers'
@@ -83,26 +467,27 @@ foreach inst [$block getInsts] {
     }
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  $pin connect $parent
   set bank [regsub -all {[^a-z0-9]+} [$inst getName] _]
-  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx12f_ASAP7_75t_L \
-    -location [list [expr {$pin_x / double($dbu) + 3.0}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clkbuf_$bank -net_name clknet_$bank
+  dmu_add_buffer $bank BUFx12f_ASAP7_75t_SL $parent \
+    [list [expr {$pin_x / double($dbu) + 3.0}] [expr {$pin_y / double($dbu)}]] [list $pin]
   puts [format "Connect %s/clk through clkbuf_%s to %s" [$inst getName] $bank [$parent getName]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Read the constraints again, so that port budgets count from the built tree
-set ::clock_tree_built 1
+# Read the constraints again, so that port budgets count from the balanced
+# tree
 read_sdc $::env(DMU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay the axi_clk tree at its root until its crossing registers are
-# clocked with those of clk, within 15 ps
-set crossing [dmu_crossing_registers]
-puts "[llength $crossing] registers on paths between clk and axi_clk"
+# clocked with those of clk, within 15 ps on the mean of the three corners
+# scaled to SS. At SS alone, run 4 left them 23 ps apart at FF.
+set arrivals [dmu_arrivals clk $crossing]
+set clk_crossing [dict keys $arrivals]
+set clk_mean [dmu_mean $arrivals $clk_crossing]
+set axi_crossing [dict keys [dmu_arrivals axi_clk $crossing]]
 set axi_net [[[$block findBTerm axi_clk] getNet] getName]
 set axi_pin [lindex [[$block findBTerm axi_clk] getBPins] 0]
 set axi_x [expr {[[$axi_pin getBBox] xMax] / double($dbu) + 3.0}]
@@ -110,23 +495,22 @@ set axi_y [expr {[[$axi_pin getBBox] yMin] / double($dbu)}]
 set step 0
 set step_delay 0.0
 while {1} {
-  set clk_mean [lindex [dmu_tree_latency clk slow $crossing] 1]
-  set axi_mean [lindex [dmu_tree_latency axi_clk slow $crossing] 1]
-  set gap [expr {$clk_mean - $axi_mean}]
-  puts [format "Crossing registers: clk %.1f ps, axi_clk %.1f ps, gap %.1f ps after %d buffers" \
-    $clk_mean $axi_mean $gap $step]
+  set arrivals [dmu_pin_arrivals axi_clk $axi_crossing]
+  set gap [expr {-[dmu_offset [dmu_mean $arrivals $axi_crossing] $clk_mean]}]
+  puts [format "Crossing registers: clk %.1f ps at SS, axi_clk %.1f ps, gap %.1f ps after %d buffers" \
+    [dict get $clk_mean slow] [dict get [dmu_mean $arrivals $axi_crossing] slow] $gap $step]
   if {$gap < 15 || $step >= 40} break
 
   # Add three quarters of the buffers that the last step's delay calls for,
-  # one at first. The first buffer drives the whole tree and each later one
-  # only the buffer before it, so the first step's delay is no guide: a
-  # full step from it once overshot by 114 ps.
-  if {[info exists last_gap] && $last_gap > $gap} {
+  # one at a time for the first two. The first buffer drives the whole tree
+  # and each later one only the buffer before it, so the first step's delay
+  # is no guide: a full step from it once overshot by 114 ps.
+  if {[info exists last_gap] && $last_gap > $gap && $step > 1} {
     set step_delay [expr {($last_gap - $gap) / $added}]
   }
   set added [expr {$step_delay > 0 ? max(1, int(0.75 * ($gap - 5) / $step_delay)) : 1}]
   for {set i 0} {$i < $added} {incr i} {
-    insert_buffer -net $axi_net -buffer_cell BUFx4f_ASAP7_75t_L -location [list $axi_x $axi_y] \
+    insert_buffer -net $axi_net -buffer_cell BUFx4f_ASAP7_75t_SL -location [list $axi_x $axi_y] \
       -buffer_name axi_clk_delay_$step -net_name axi_clk_delayed_$step
     incr step
   }
@@ -140,7 +524,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Record both trees
-set summary [open $::env(DMU_BUILD_DIR)/cts_report.txt w]
+puts $summary "After balancing"
 dmu_clock_summary $summary $crossing
 report_clock_skew -setup -scenes slow -digits 1 > $::env(REPORTS_DIR)/cts_skew.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/cts_skew.rpt

@@ -63,46 +63,133 @@ proc dmu_crossing_registers {} {
   return [dict keys $names]
 }
 
-# Return {count mean min max} of one clock's latency in ps at one corner, at
-# the given registers or at all of them
-proc dmu_tree_latency {clock corner {instances {}}} {
-  set values {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    if {[llength $instances] && [get_full_name [$pin instance]] ni $instances} continue
-    lappend values [expr {[dict get $corners $corner] * 1e12}]
+# Return the names of the registers on paths to or from a port. Clock
+# ports are left out, and so are the resets, whose paths end in a
+# set_max_delay, and scan_en, which the functional mode holds at 0.
+proc dmu_port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[sta::is_clock_src [sta::get_port_pin $port]] || $name eq "scan_en"} continue
+    switch [get_property $port direction] {
+      input {lappend inputs $port}
+      output {lappend outputs $port}
+    }
   }
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
+  set names {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$path is_path_delay] || ![$path is_check]} continue
+    dict set names [get_full_name [[$path pin] instance]] 1
   }
-  return [list [llength $values] [expr {$sum / [llength $values]}] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} continue
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  return [dict keys $names]
 }
 
-# Write both trees' insertion delay and spread at each corner, and the worst
+# Return {pin {corner ps}} of one clock's register arrivals, all of them or
+# those of the given registers
+proc dmu_arrivals {clock {instances {}}} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set arrivals $pin [dict map {corner seconds} $corners {expr {$seconds * 1e12}}]
+  }
+  if {[llength $instances]} {
+    set arrivals [dmu_select $arrivals $instances]
+  }
+  return $arrivals
+}
+
+# Return {pin {corner ps}} of one clock's arrivals at some register clock
+# pins, a quicker count than over all registers
+proc dmu_pin_arrivals {clock pins} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $found $clock]} {
+      dict set arrivals $pin [dict map {corner seconds} [dict get $found $clock] {expr {$seconds * 1e12}}]
+    }
+  }
+  return $arrivals
+}
+
+# Return the arrivals of the given registers
+proc dmu_select {arrivals instances} {
+  set wanted {}
+  foreach name $instances {
+    dict set wanted $name 1
+  }
+  return [dict filter $arrivals script {pin corners} {dict exists $wanted [get_full_name [$pin instance]]}]
+}
+
+# Return {count mean min max} of arrivals at one corner
+proc dmu_spread {arrivals corner} {
+  set values [lmap {pin corners} $arrivals {dict get $corners $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Return the slew in ps at a pin, the worse of rise and fall, in the given
+# scenes
+proc dmu_pin_slew {pin scenes} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew_scenes_string rise $scenes max 0 1], [$vertex slew_scenes_string fall $scenes max 0 1])}]
+}
+
+# Return {ps pin} of the worst clock slew at a register at one corner
+proc dmu_clock_slew {corner} {
+  set keys(-scenes) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [dmu_pin_slew $pin $scenes]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Write both trees' insertion delay and spread at each corner, over all
+# registers, the crossing registers and the port registers, and the worst
 # clock slew at a register
 proc dmu_clock_summary {channel crossing} {
-  foreach corner {slow fast} {
+  set ports [dmu_port_registers]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk axi_clk} {
+    set all($clock) [dict map {pin corners} [dict get $latencies $clock] {
+      dict map {corner seconds} $corners {expr {$seconds * 1e12}}
+    }]
+    set crossed($clock) [dmu_select $all($clock) $crossing]
+    set ported($clock) [dmu_select $all($clock) $ports]
+  }
+  set corners [dict keys [lindex $all(clk) 1]]
+  foreach corner $corners {
     foreach clock {clk axi_clk} {
-      lassign [dmu_tree_latency $clock $corner] count mean low high
-      lassign [dmu_tree_latency $clock $corner $crossing] crossing_count crossing_mean
-      set line [format "%-4s %-7s %5d registers, insertion delay mean %.1f ps, %.1f to %.1f ps, spread %.1f ps,\
+      lassign [dmu_spread $all($clock) $corner] count mean low high
+      lassign [dmu_spread $crossed($clock) $corner] crossing_count crossing_mean
+      set line [format "%-7s %-7s %5d registers, insertion delay mean %.1f ps, %.1f to %.1f ps, spread %.1f ps,\
  %d crossing registers at %.1f ps" $corner $clock $count $mean $low $high [expr {$high - $low}] \
         $crossing_count $crossing_mean]
       puts $line
       puts $channel $line
+      lassign [dmu_spread $ported($clock) $corner] count mean low high
+      set line [format "%-7s %-7s %5d port registers, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps,\
+ worst %.1f ps from the mean" $corner $clock $count $mean $low $high [expr {$high - $low}] \
+        [expr {max($high - $mean, $mean - $low)}]]
+      puts $line
+      puts $channel $line
     }
   }
-  set worst_slew 0
-  set worst_pin ""
-  foreach pin [sta::all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-      set worst_slew $slew
-      set worst_pin [get_full_name $pin]
-    }
+  foreach corner $corners {
+    lassign [dmu_clock_slew $corner] slew pin
+    set line [format "Worst clock slew at a register, %s corner: %.1f ps at %s" $corner $slew $pin]
+    puts $line
+    puts $channel $line
   }
-  set line [format "Worst clock slew at a register, slow corner: %.1f ps at %s" $worst_slew $worst_pin]
-  puts $line
-  puts $channel $line
 }
