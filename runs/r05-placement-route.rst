@@ -199,8 +199,9 @@ setup path as well (0.12 ns of the path):
                                           -0.0375   slack (VIOLATED)
 
 The worst hold path runs from the port ``scan_in[16]`` through its new input
-buffer to a scan input of the AXI slave. The flow's constraints give the
-scan inputs no input delay, so no repair saw it.
+buffer to a scan input of the AXI slave, 15.2 ps short at SS. Repair on
+global-route parasitics had left six hold endpoints at FF, at -8.6 ps, and
+no repair has run on the routed database.
 
 Sign-off
 --------
@@ -251,7 +252,8 @@ Next changes
 
 * Give the table registers room of their own in placement, since the
   markers that remain sit where they are packed.
-* Constrain the scan inputs in the flow, so that repair sees their hold.
+* Repair the last hold misses on the routed database, where the short
+  paths from the new scan input buffers are timed on their real wires.
 * Keep hold repair off shared nets that carry setup-critical paths, or let
   the ECO stage recover them.
 * Build the tree to its written plan, with the port registers balanced

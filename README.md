@@ -79,7 +79,8 @@ Open, with their rows in `signoff/pending`:
   takes longer than a session, so run 5 was bounded at two iterations; 1,412
   of its 2,300 markers sit at the table strips, so routing, DRC and LVS fail;
 - timing: setup misses inside the blue lane behind hold buffers on a shared
-  net, and hold from `scan_in[16]`, which the flow leaves unconstrained;
+  net, and hold at nine endpoints at FF, worst from `scan_in[16]`, with no
+  repair yet on the routed database;
 - clock tree: port-register skew is over its limit;
 - electrical: slew over the limit on 15 `scan_en` pins at SS;
 - the ECO stage (`make eco`) is in the flow but has not completed a route on
