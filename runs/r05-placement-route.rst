@@ -247,6 +247,30 @@ stopped at 13 GB in the first iteration, because the router assigns tracks
 over the whole design again and needs about as much memory and time as the
 route stage. No ECO result has been through the final stage yet.
 
+The planned tree on run 5's placement
+-------------------------------------
+
+After run 5 the tree stage was run again, on commit ``ee788ac`` with the
+tree built to the plan's clocking section, from run 5's placed database on 8
+threads (13 minutes). Nothing was routed. On placement parasitics:
+
+=========================================== ================ ================
+Figure, after the tree                      Run 5's tree     Planned tree
+=========================================== ================ ================
+Register spread at SS                       104.3 ps         66.6 ps
+Port registers, worst from their mean       not measured     33.6 ps SS, 25.9 ps TT, 26.5 ps FF
+Worst register clock slew                   74.4 ps at SS    143.9 ps at SS, 143.2 ps at TT
+Setup WNS at SS after repair                -29.9 ps         +1.9 ps
+Hold WNS at FF after repair                 +1.5 ps          +0.4 ps
+=========================================== ================ ================
+
+The port registers come within the sign-off limit of 42.1 ps but not within
+the plan's 30 ps at SS. One leaf misses the slew target: with leaf clusters
+of 20 um the same level-5 buffer as in run 5's first tree drives 13
+registers across the blue column, and the leaf split found it ("Split 0 of
+1 leaf nets with a clock slew over 40 ps at typical") but did not split it.
+That step needs a fix before the planned tree goes into a routed run.
+
 Next changes
 ------------
 
