@@ -81,7 +81,10 @@ Open, with their rows in `signoff/pending`:
 - timing: setup misses inside the blue lane behind hold buffers on a shared
   net, and hold at nine endpoints at FF, worst from `scan_in[16]`, with no
   repair yet on the routed database;
-- clock tree: port-register skew is over its limit;
+- clock tree: port-register skew is over its limit in run 5. The flow now
+  builds the tree to the plan's clocking section, which on run 5's placement
+  brought the port registers within 33.6 ps of their mean but left one leaf
+  at 143 ps of clock slew, and it has not been routed;
 - electrical: slew over the limit on 15 `scan_en` pins at SS;
 - the ECO stage (`make eco`) is in the flow but has not completed a route on
   any database, and the Vt-recovery ECO, leakage after it and the hand-off
