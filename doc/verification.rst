@@ -166,6 +166,9 @@ accepts more than the specification allows.
   edges after each request, as the RTL does, and stops with an error if any
   stimulus would cause one. A collision in the design would show as wrong
   codes. No proof covers this ordering.
+* At a core-reset edge the RTL can still issue a macro read and a write,
+  while the model issues neither. By the fill rules the two cannot meet one
+  bank, but no check shows it.
 * The four-state run drives blanking only, so its check of the output codes
   shows only that the output select is known.
 
