@@ -245,7 +245,11 @@ Repair took setup at SS from -95.6 to -9.0 ps and hold at FF from -78.8 to
 nets and estimated for the 5,716 changed ones. Its detailed route was
 stopped at 13 GB in the first iteration, because the router assigns tracks
 over the whole design again and needs about as much memory and time as the
-route stage. No ECO result has been through the final stage yet.
+route stage. No ECO result has been through the final stage yet, and the
+stage's later steps (the retry after DRT-1231, fillers, extraction and the
+report after the ECO, and the install for the final stage) have not run.
+Hold repair reported 143 inserted buffers (RSZ-0032) while the database
+gained 2,769, which is not explained yet.
 
 The planned tree on run 5's placement
 -------------------------------------
