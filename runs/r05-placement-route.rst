@@ -94,7 +94,10 @@ the enables of the knot tables' clock gates (-167.2 ps), which repair
 brought within 30 ps.
 
 The tree is not yet built to a written plan, and the port-register skew has
-not been measured on this tree.
+not been measured on this tree before routing. The routed tree:
+
+.. image:: r05-clock-tree.png
+   :width: 100%
 
 Global route
 ------------
