@@ -276,7 +276,10 @@ the plan's 30 ps at SS. One leaf misses the slew target: with leaf clusters
 of 20 um the same level-5 buffer as in run 5's first tree drives 13
 registers across the blue column, and the leaf split found it ("Split 0 of
 1 leaf nets with a clock slew over 40 ps at typical") but did not split it.
-That step needs a fix before the planned tree goes into a routed run.
+That step needs a fix before the planned tree goes into a routed run. A
+trial that let the step move only the register pins of such a net, beside
+its buffers and gates, still split nothing, so the cause lies elsewhere in
+the step, and the trial was not kept.
 
 Next changes
 ------------
