@@ -434,6 +434,8 @@ corners, it takes the mean of the three offsets, each scaled to SS.
 
 Before these passes, a leaf net whose register clock slew exceeds 40 ps at TT
 is split in two, with the far half of its registers on a copy of its buffer.
+You find the figures of both trees before and after balancing, and the
+timing before and after repair, in ``build/flow/cts_report.txt``.
 
 The ``axi_clk`` tree is then delayed at its root until its crossing registers
 are clocked within 15 ps of those of ``clk``, on the mean of the three
@@ -476,6 +478,41 @@ Tree stage time                 6.3 min, 8 threads   18.6 min, 4 threads
 
 After repair, setup at SS is met with 5.4 ps to spare, and three scan-shift
 hold endpoints stay 0.4 to 3.2 ps short at FF after legalization.
+
+The balanced tree was then routed globally, with pin access and the flow's
+layer adjustments, and timed on global-route parasitics. Nothing was
+detail-routed. Run 4's tree was checked the same way, beside its routed
+sign-off figures:
+
+=============================== ============ ============ ===================
+Figure                          Run 4's tree This plan    Run 4, routed
+=============================== ============ ============ ===================
+Register spread at SS           153.3 ps     100.5 ps     158.5 ps
+Port registers from their mean  104.3, 95.2, 56.5, 62.9,  89.5, 87.4, 87.6 ps
+(SS, TT, FF)                    91.4 ps      68.7 ps
+Worst register clock slew, TT   121.7 ps     49.5 ps      95.6 ps
+=============================== ============ ============ ===================
+
+On run 4's tree, global-route parasitics read the port-register skew 4 to 17%
+above the routed sign-off figures and the clock slew 27% above. On that basis
+the slew limit holds with room, but the port registers will likely still miss
+sign-off's 42.1 ps after routing. The worst of them are the fill port's
+control registers (``held_line``, ``holding``, ``held_last``,
+``comp_wr_ready``) and their neighbours in the green lane, which arrive 50 to
+60 ps later on global-route parasitics than on placement parasitics, while
+most registers move by about 25 ps. Their level-5 buffer
+(``clkbuf_5_13__f_clk_regs``) stands in the red lane, where the tree builder
+keeps branch points off the green SRAM column, and its ten leaves lie across
+the column, 45 to 85 um away. About 40 tree buffers stand more than 20 um from
+the middle of their loads. In a trial that moved them there before balancing,
+the port-register pass diverged, its mean rising by 73 to 85 ps in one round,
+and repair then ran out of buffers. With lifts held to one a register and kept
+off the trunk, the trial converged, but it left a register spread of 99.1 ps
+and a clock slew of 92 ps at TT on placement parasitics, so the move was not
+kept. The flow keeps the rule that no lift reaches the trunk, but not the rule
+of one lift, which on the tree as built left the port registers 39.0 ps from
+their mean at SS. The next step is to fix these buffers' places and balance
+the port registers on global-route parasitics.
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.

@@ -76,8 +76,12 @@ proc dmu_delay_pins {pins count} {
 }
 
 # Move a pin to the net one buffer above its own, if that buffer's driver
-# lies within reach
+# lies within reach and off the trunk. A pin moves once at most, because
+# each move loads a net higher in the tree.
 proc dmu_advance_pin {pin} {
+  if {[dict exists $::dmu_advanced $pin]} {
+    return 0
+  }
   set above [dmu_feeding_pin $pin]
   if {$above eq "" || ![string match BUF* [get_property [$above instance] ref_name]]} {
     return 0
@@ -91,6 +95,10 @@ proc dmu_advance_pin {pin} {
   if {abs($x - $source_x) + abs($y - $source_y) > $::dmu_reach} {
     return 0
   }
+  if {[get_full_name [$source instance]] in $::dmu_trunk_names} {
+    return 0
+  }
+  dict set ::dmu_advanced $pin 1
   set iterm [sta::sta_to_db_pin $pin]
   set net [sta::sta_to_db_net [$above net]]
   $iterm disconnect
@@ -241,7 +249,9 @@ proc dmu_centroid {pins} {
 }
 
 # Hang late register clock pins on a buffer of their own, fed from the net
-# two buffers above their own, so that they skip one buffer of the tree
+# two buffers above their own, so that they skip one buffer of the tree.
+# Pins may be lifted again in a later round, but never onto the trunk,
+# where the added load would delay every register.
 proc dmu_lift_pins {pins} {
   set leaf [dmu_feeding_pin [lindex $pins 0]]
   if {$leaf eq "" || ![string match BUF* [get_property [$leaf instance] ref_name]]} {
@@ -258,7 +268,8 @@ proc dmu_lift_pins {pins} {
   set location [dmu_centroid $pins]
   lassign $location x y
   lassign [dmu_pin_location $source] source_x source_y
-  if {abs($x - $source_x) + abs($y - $source_y) > $::dmu_reach} {
+  if {abs($x - $source_x) + abs($y - $source_y) > $::dmu_reach || \
+    [get_full_name [$source instance]] in $::dmu_trunk_names} {
     return 0
   }
   incr ::dmu_balance_count
@@ -389,6 +400,8 @@ dmu_clock_summary $summary $crossing
 # the clock slew to 60 ps at TT, and routing raised the worst one from 53 to
 # 96 ps in run 4, so leaves are kept to 40 ps here.
 set ::dmu_balance_count 0
+set ::dmu_advanced {}
+set ::dmu_trunk_names [lmap inst $trunk {$inst getName}]
 dmu_split_slow_leaves typical 40
 estimate_parasitics -placement
 
