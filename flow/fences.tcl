@@ -146,3 +146,44 @@ proc dmu_remove_fences {block} {
   }
   puts "Fences removed"
 }
+
+# Spread each table group over its strip's full height. Global placement
+# packs the group to the target density whatever the fence's size, and in
+# run 5 it took the middle two thirds of each strip at about 0.42. After
+# repair and the trees those rows held 60 to 90% of cells, and 1,412 of the
+# 2,300 detailed-route markers lay there, against 40 to 55% in the lanes.
+# Scaling the rows keeps the placer's order and lowers the group's density
+# to the fence's own.
+proc dmu_spread_tables {block} {
+  set layout [dmu_layout $block]
+  set dbu [dict get $layout dbu]
+  lassign [dict get $layout core] core_x0 core_y0 core_x1 core_y1
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [expr {2 * $row_height}]
+  foreach color $::dmu_colors {
+    set group [$block findGroup dmu_group_$color]
+    if {$group eq "NULL"} {
+      error "no table group for $color"
+    }
+    set insts [$group getInsts]
+    set ys [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 1}]]
+    set count [llength $ys]
+    set low [lindex $ys [expr {$count / 100}]]
+    set high [lindex $ys [expr {$count - 1 - $count / 100}]]
+    if {$high <= $low} {
+      error "table group $color has no height to spread"
+    }
+    set target_low [expr {$core_y0 + $margin}]
+    set target_high [expr {$core_y1 - $margin - $row_height}]
+    set scale [expr {double($target_high - $target_low) / ($high - $low)}]
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set y [expr {$target_low + round(($y - $low) * $scale)}]
+      set y [expr {max($target_low, min($target_high, $y))}]
+      $inst setLocation $x $y
+    }
+    puts [format "Spread %-5s table group: %d cells from y %.1f to %.1f um onto %.1f to %.1f um" $color \
+      $count [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] \
+      [expr {$target_low / double($dbu)}] [expr {$target_high / double($dbu)}]]
+  }
+}
