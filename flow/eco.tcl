@@ -85,6 +85,12 @@ set pins_before [net_pins]
 # global-route layer adjustments of the route stage
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
+
+# Repair slew and load first. Run 5's sign-off found 15 scan_en pins at the
+# blue store's word register gate over the slew limit on extracted wires,
+# which global-route estimates had kept within it.
+puts "Repairing design rules at [minutes] min"
+repair_design_helper
 puts "Repairing setup at [minutes] min"
 
 # Leave rebuffering and buffer removal out of the setup moves. Both build
