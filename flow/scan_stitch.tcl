@@ -122,101 +122,21 @@ dict for {clock flops} $domains {
   puts "Scan flops on $clock: [llength $flops]"
 }
 
-# Group a domain's flops by clock net. The flops behind one clock gate form
-# one group, and every flop on the domain's largest net, its root, is a group
-# of its own. Run 5 stitched by place alone, and 3,447 hold buffers stood on
-# the 3,497 hops between flops of different gates, against 989 on the 6,971
-# hops within one gate or the root.
-proc clock_groups {flops} {
-  set by_net [dict create]
-  foreach inst $flops {
-    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set root ""
-  set largest 0
-  dict for {net members} $by_net {
-    if {[llength $members] > $largest} {
-      set root $net
-      set largest [llength $members]
-    }
-  }
-  set groups {}
-  dict for {net members} $by_net {
-    if {$net eq $root} {
-      foreach inst $members { lappend groups [list $inst] }
-    } else {
-      lappend groups $members
-    }
-  }
-  return $groups
-}
-
-# Return the center of a group as {x y}
-proc group_center {group} {
-  set x 0.0
-  set y 0.0
-  foreach inst $group {
-    lassign [center $inst] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  set count [llength $group]
-  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
-}
-
-# Order groups in a U by their centers, as band_order does for flops, and
-# each gated group in a U of its own, so that a chain enters and leaves a
-# gate's flops once
-proc group_order {groups} {
-  set entries [lmap group $groups {list $group {*}[group_center $group] [llength $group]}]
-  set by_y [lsort -integer -index 2 $entries]
-  set total 0
-  foreach entry $by_y { incr total [lindex $entry 3] }
-  set lower {}
-  set upper {}
-  set seen 0
-  foreach entry $by_y {
-    if {2 * $seen + [lindex $entry 3] <= $total} {
-      lappend lower $entry
-    } else {
-      lappend upper $entry
-    }
-    incr seen [lindex $entry 3]
-  }
-  set order {}
-  foreach entry [concat [lsort -integer -index 1 $lower] [lsort -integer -decreasing -index 1 $upper]] {
-    set group [lindex $entry 0]
-    if {[llength $group] == 1} {
-      lappend order {*}$group
-    } else {
-      lappend order {*}[band_order $group]
-    }
-  }
-  return $order
-}
-
-# Cut each domain into bands of about equal count from south to north, one
-# band a chain, with each gated group whole in the band of its center, and
-# order each band in a U
+# Cut each domain into bands of equal count from south to north, one band a
+# chain, and order each band in a U
 set chains {}
 foreach clock [lsort -unique $::dmu_chain_clocks] {
   set count [llength [lsearch -all $::dmu_chain_clocks $clock]]
   if {![dict exists $domains $clock]} {
     error "no scan flop on $clock"
   }
-  set groups [clock_groups [dict get $domains $clock]]
-  set groups [lsort -integer -index 1 [lmap group $groups {list $group [lindex [group_center $group] 1]}]]
-  set total [llength [dict get $domains $clock]]
-  set bands [lrepeat $count {}]
-  set seen 0
-  foreach entry $groups {
-    set group [lindex $entry 0]
-    set band [expr {min($count - 1, (2 * $seen + [llength $group]) * $count / (2 * $total))}]
-    lset bands $band [concat [lindex $bands $band] [list $group]]
-    incr seen [llength $group]
-  }
-  foreach band $bands {
-    dict lappend chains $clock [group_order $band]
+  set flops [lsort -integer -index 1 [lmap inst [dict get $domains $clock] {list $inst [lindex [center $inst] 1]}]]
+  set flops [lmap entry $flops {lindex $entry 0}]
+  set total [llength $flops]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    dict lappend chains $clock [band_order [lrange $flops $first $last]]
   }
   dict unset domains $clock
 }
