@@ -419,8 +419,11 @@ Each color's table registers, with the gates that only write them, are held
 in a strip at the east side of the color's lane during global placement, at
 25% utilization, so that the tables sit next to the lane that reads them and
 each table word's clock gate drives a short leaf. The strips are about 10 um
-wide. Repair and detailed placement run without these fences, and detailed
-placement keeps a free site on each side of every cell for pin access.
+wide. The global placer packs a fenced group to the target density whatever
+the fence's size, so after global placement each group is scaled in height,
+in its placed order, over its strip's full height. Repair and detailed
+placement run without these fences, and detailed placement keeps a free site
+on each side of every cell for pin access.
 
 The sense bus runs in a corridor about 30 um wide along the west side of the
 blue column, from the south pins to the north pins, on M5 and M7. Its first
