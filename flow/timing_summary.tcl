@@ -155,6 +155,32 @@ proc dmu_clock_slew {corner} {
   return [list $worst $worst_pin]
 }
 
+# Return {ps pin} of the worst clock slew at the input of a buffer,
+# inverter or clock gate in a clock tree at one corner
+proc dmu_tree_slew {corner} {
+  set keys(-scenes) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  set worst_pin ""
+  foreach cell [get_cells *] {
+    set type [get_property $cell ref_name]
+    if {[string match BUF* $type] || [string match *INV* $type]} {
+      set pin [$cell find_pin A]
+    } elseif {[string match ICG* $type]} {
+      set pin [$cell find_pin CLK]
+    } else {
+      continue
+    }
+    if {$pin eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} continue
+    set slew [dmu_pin_slew $pin $scenes]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
 # Write both trees' insertion delay and spread at each corner, over all
 # registers, the crossing registers and the port registers, and the worst
 # clock slew at a register
@@ -189,6 +215,10 @@ proc dmu_clock_summary {channel crossing} {
   foreach corner $corners {
     lassign [dmu_clock_slew $corner] slew pin
     set line [format "Worst clock slew at a register, %s corner: %.1f ps at %s" $corner $slew $pin]
+    puts $line
+    puts $channel $line
+    lassign [dmu_tree_slew $corner] slew pin
+    set line [format "Worst clock slew at a tree cell, %s corner: %.1f ps at %s" $corner $slew $pin]
     puts $line
     puts $channel $line
   }
