@@ -448,7 +448,10 @@ Trunk             From the ``clk`` pin on the west edge along mid-height, with
                   region, clear of the SRAM columns and their pin edges.
 Register tree     An H-tree of four or five levels below the root. A leaf
                   takes up to 20 registers within 20 um, and no tree edge runs
-                  over 60 um without a buffer.
+                  over 60 um without a buffer. Each leaf-driving buffer is
+                  then placed at the middle of its loads, with a copy of its
+                  own for each further side of an SRAM column that its loads
+                  lie on.
 Gate tree         The 160 clock gates, 153 of them the table gates in
                   ``u_config.u_tables_*``, sit on a tree of their own in
                   clusters of up to 20 within 20 um. Each gate drives a small
@@ -459,7 +462,8 @@ SRAM clock pins   Each is joined after balancing through its own buffer to
 ================= =============================================================
 
 All clock buffers are SLVT: BUFx12f and BUFx8 in the tree, BUFx2 as delay
-buffers and BUFx4f for lifted registers and the ``axi_clk`` delay. SLVT cuts
+buffers and BUFx4f for lifted registers, for a delay buffer that drives more
+than four registers and for the ``axi_clk`` delay. SLVT cuts
 the insertion delay, and with it the part of the spread that comes from
 differences in wire and load between branches. The clock buffers are about
 1,500 cells, well inside the SLVT share.
@@ -482,10 +486,20 @@ corners, it takes the mean of the three offsets, each scaled to SS.
    an output port, the scan ports included and clocks, resets and
    ``scan_en`` left out, as sign-off counts them.
 
-Before these passes, a leaf net whose register clock slew exceeds 40 ps at TT
-is split in two, with the far half of its registers on a copy of its buffer.
-You find the figures of both trees before and after balancing, and the
-timing before and after repair, in ``build/flow/cts_report.txt``.
+Before these passes, the buffers that drive the leaf buffers are moved to
+their loads. The tree builder keeps its branch points off the SRAM columns
+and their pin edges, so it leaves many of these buffers in a lane or the
+corridor beside a column, with their loads up to 50 um away across it. Each
+such buffer is placed at the middle of its loads, and where the loads lie on
+both sides of a column, each further side gets a copy of the buffer, fed from
+the same net and placed at the middle of that side's loads. The trunk stays
+where it is. Then the net of every register whose clock slew exceeds 40 ps at
+TT is split in two, with the far half of its loads on a copy of its driver,
+and this split is run again after the three passes.
+You find the figures of both trees as built, with the leaf-driving buffers
+placed and after balancing, and the timing before and after repair, in
+``build/flow/cts_report.txt``. Each set of tree figures ends with the worst
+clock slew at a register and at the input of a clock buffer or gate.
 
 The ``axi_clk`` tree is then delayed at its root until its crossing registers
 are clocked within 15 ps of those of ``clk``, on the mean of the three
@@ -561,8 +575,75 @@ off the trunk, the trial converged, but it left a register spread of 99.1 ps
 and a clock slew of 92 ps at TT on placement parasitics, so the move was not
 kept. The flow keeps the rule that no lift reaches the trunk, but not the rule
 of one lift, which on the tree as built left the port registers 39.0 ps from
-their mean at SS. The next step is to fix these buffers' places and balance
-the port registers on global-route parasitics.
+their mean at SS.
+
+The tree stage was then run on run 5's placed database on 4 threads, once
+with the tree builder's buffer places and once with the leaf-driving buffers
+placed at their loads as described above. The figures are on placement
+parasitics, at SS unless noted:
+
+=============================== ==================== ===========================
+Figure                          Tree builder's       Leaf-driving buffers at
+                                places               their loads
+=============================== ==================== ===========================
+Register spread                 66.6 ps              74.1 ps
+Port registers from their mean  33.6, 25.9, 26.5 ps  23.8, 25.2, 26.7 ps
+(SS, TT, FF)
+Worst register clock slew, TT   143.2 ps             36.4 ps
+Worst slew at a tree cell       not measured         141.5 ps
+input, TT
+Setup WNS after repair          +1.9 ps              -24.3 ps, 3 endpoints
+Hold WNS at FF after repair     +0.4 ps              +1.6 ps
+Buffers added to balance        269                  295, and 18 side copies
+Hold buffers added by repair    6,986                5,978
+Tree stage time                 19.0 min             20.2 min
+=============================== ==================== ===========================
+
+With the buffers at their loads the port registers meet the plan's 30 ps at
+every corner and the register clock slew its 40 ps at TT, but the register
+spread and setup after repair do not.
+
+In the first run the slew split found the slow register but split nothing.
+That register hangs on a level-5 net beside nine leaf buffers east of the
+blue column, so its net did not count as a leaf net, and it held fewer than
+four registers. The split now takes every load of the driving buffer. With
+the buffers at their loads, 21 of the 200 leaf-driving buffers moved by more
+than 20 um and 18 copies were added, and no register clock pin was left over
+40 ps at TT, so the split had nothing to do.
+
+The move widens the register spread before balancing from 95.0 to 106.9 ps,
+because some moved buffers now sit at the end of a long level-3 wire. The
+latest registers, at 384.2 ps, stay where they are, since no pass moves a
+leaf up. The same long wires give the worst slew at a tree cell input,
+141.5 ps at TT at ``clkbuf_5_8__f_clk_regs``, which now stands in the control
+strip, 54 um west and 13 um south of its level-3 driver in the red lane.
+
+Repair leaves setup 24.3 ps short at three endpoints in the blue lane's
+voltage-code stage, worst at ``u_blue.u_lane.voltage_code.sum_4[33]``. Its
+path starts at a register under ``clkbuf_5_21__f_clk_regs``, which drives 12
+leaf buffers in 75 ps, and ends at one under ``clkbuf_5_20__f_clk_regs``,
+which now drives ten loads in 62 ps instead of thirteen across the column. The
+capture clock arrives 55 ps before the launch clock, of which 31 ps come back
+as reconvergence credit. With the tree builder's places the late capture
+clock of the slow leaf gave this path its room.
+
+The global-route stage was run once on this tree, with its repair, on 4
+threads (21 min), with TT added to its corners for the tree report. Its
+timing on global-route parasitics is below, beside run 5's own tree at the
+same stage, which comes from its own routed run on two corners. The tree
+report itself did not run, because the clock-arrival
+procedures that the report uses were not loaded in that stage, and the
+stage stopped before it wrote its database. The tree's skew and slew on
+global-route parasitics are therefore not measured.
+
+=============================== ==================== ===========================
+After global-route repair       Run 5's tree         Leaf-driving buffers at
+                                                     their loads
+=============================== ==================== ===========================
+Setup WNS at SS                 -58.9 ps, 29         -32.2 ps, 9 endpoints
+                                endpoints
+Hold WNS at FF                  -8.6 ps, 6 endpoints -25.7 ps, 9 endpoints
+=============================== ==================== ===========================
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
