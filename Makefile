@@ -45,8 +45,9 @@ ROUTE_INPUTS := flow/route.mk flow/droute.mk
 ECO_INPUTS := flow/eco.tcl flow/timing_summary.tcl flow/cts.mk flow/droute.mk flow/dmu_flow.sdc flow/dmu_func.sdc
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
   flow/timing_summary.tcl flow/dmu_func.sdc
+VT_ECO_INPUTS := flow/vt_eco.tcl flow/timing_summary.tcl flow/dmu_func.sdc flow/config_route.mk
 
-.PHONY: all synth floorplan place report cts groute route eco final ci-place check-floorplan early signoff four-state formal scan-shift ci clean FORCE
+.PHONY: all synth floorplan place report cts groute route eco final vt_eco ci-place check-floorplan early signoff four-state formal scan-shift ci clean FORCE
 all: report final
 
 synth: $(STAMPS)/synth
@@ -58,6 +59,7 @@ groute: $(STAMPS)/groute
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
+vt_eco: $(STAMPS)/vt_eco
 
 # Rewrite a stage's hash file only when its inputs' content changed, so that
 # dates alone never rerun a stage. Paths are hashed relative to the
@@ -128,6 +130,20 @@ $(STAMPS)/final: $(STAMPS)/eco $(STAMPS)/final.hash
 	$(PYTHON_EXE) flow/clock_picture.py $(BUILD)/clock_lines.txt $(BUILD)/clock_tree.png
 	touch $@
 
+# Vt-recovery ECO on the final database, and its GDS. The GDS is streamed
+# from a flow variant of its own, because the KLayout technology file finds
+# its LEFs relative to the folder of the DEF.
+VT_ECO_RESULTS := $(BUILD)/results/asap7/dmu/vt_eco
+$(STAMPS)/vt_eco: $(STAMPS)/final $(STAMPS)/vt_eco.hash
+	rm -f $(BUILD)/vt_eco.odb $(BUILD)/vt_eco.gds $(BUILD)/vt_eco.v $(VT_ECO_RESULTS)/6_final.def
+	mkdir -p $(VT_ECO_RESULTS) $(BUILD)/logs/asap7/dmu/vt_eco
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=vt_eco \
+	  DMU_VT_ECO_DEF=$(CURDIR)/$(VT_ECO_RESULTS)/6_final.def
+	$(ORFS_ROUTE) FLOW_VARIANT=vt_eco do-gds
+	cp $(VT_ECO_RESULTS)/6_final.gds $(BUILD)/vt_eco.gds
+	cp $(RESULTS)/6_final.spef $(BUILD)/vt_eco.spef
+	touch $@
+
 # Checks of the placed design for CI: placement, macros and supplies, then
 # the constraints of the flow and of each mode. In the shift mode OpenSTA
 # passes no clock through the gates (their SE is held at 1), so only the
@@ -162,14 +178,18 @@ leakage: $(LAYOUT_DB)
 early: $(STAMPS)/place
 	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
 
-# Whole sign-off of the final database, then the project's own checks. Each
-# runs to its end, and any miss fails the target.
-signoff: final
+# Whole sign-off of the final database and of the Vt-recovery ECO's, then
+# the project's own checks. Each runs to its end, and any miss fails the
+# target.
+signoff: final vt_eco
 	status=0; \
 	signoff run signoff/dmu.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dmu_vt.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_DB=$(BUILD)/vt_eco.odb VT_RECOVERY=1 || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
+	$(MAKE) --no-print-directory leakage LAYOUT_DB=$(BUILD)/vt_eco.odb LEAKAGE_REPORT=$(BUILD)/leakage_vt_eco_tt.txt || status=1; \
 	python3 scripts/four_state.py || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	python3 scripts/scan_shift.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --out build/sims/scan_final || status=1; \

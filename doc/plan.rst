@@ -570,6 +570,66 @@ Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 SLVT is at most 25% of the cells. The leakage-recovery ECO swaps cells on the
 routed database to reach RVT at least 30% with SLVT still at most 25%.
 
+Vt recovery
+~~~~~~~~~~~
+
+The Vt-recovery ECO (``make vt_eco``) runs on the final database once that
+database passes sign-off. It changes masters only. A cell moves to a
+higher-Vt twin of the same footprint, SLVT to RVT or LVT, and LVT to RVT. In
+ASAP7 the three flavors of a cell have the same size, site, pin shapes and
+routing obstructions and differ only in their implant layers, so no wire
+changes and the routed database needs only a new GDS. The script compares
+these for every twin before it uses it, and refuses a twin that differs,
+because that swap would need a reroute.
+
+The clock network keeps its masters: the tree buffers and inverters, the
+clock gates, the registers and every other cell with a pin on a clock net.
+The registers stay because their clock pins are loads of the balanced tree.
+The SRAMs, taps, fillers, decaps, tie cells and cells under ``dont_touch``
+stay too.
+
+The ECO times the database on the parasitics that the final stage extracted,
+the same file at the slow, typical and fast corners, with the functional
+constraints. Hold is timed at all three corners because sign-off judges it
+there. The ECO extracts nothing itself, because ``extract_parasitics`` drops
+the router's patches from the wires, and a database written after it would
+no longer carry the final wiring.
+
+Every possible swap is ranked by its gain in TT leakage, taken as the mean of
+the cell's Liberty leakage states, and the swaps are tried largest gain first.
+After each swap the timing is updated incrementally, and the swap is undone
+unless all of these hold:
+
+- Setup slack through the cell is at least 10 ps at every corner.
+- Setup slack at the cells that drive its inputs is at least 10 ps, or no
+  worse than before.
+- Hold slack through the cell and its drivers is at least zero at every
+  corner, or no worse where it already missed.
+- Slew at SS on the cell's output nets is at most 300 ps, 20 ps under the
+  Liberty limit, or no worse than before.
+
+An SLVT cell that fails as RVT is tried again as LVT, at that swap's own place
+in the ranking. The 10 ps margin is twice the flow's repair margin. Swaps
+bring many paths down to the margin, and the margin keeps them clear of the
+small differences between this timing and sign-off's, which times each
+corner in a session of its own.
+
+At the end the script compares every failing endpoint at each corner with the
+final database. It stops with an error if an endpoint fails that passed
+before, if one is more than 0.01 ps worse, or if the count of slew,
+capacitance and fanout violators grew. You find the swaps by flavor and the
+timing before and after in ``build/flow/vt_eco_report.txt``, and every swap in
+``build/flow/vt_eco_swaps.txt``. The stage writes ``build/flow/vt_eco.odb``,
+its netlist ``vt_eco.v`` and a GDS, ``vt_eco.gds``, streamed the way the
+final stage streams its own, and copies the final parasitics as
+``vt_eco.spef``, which still hold because the wires are the same.
+
+The ECO database has its own sign-off configuration, ``signoff/dmu_vt.toml``,
+with the same limits and a frozen table that holds the ports, logic, clock
+tree, placement, pins, pin order, outline and every metal and via layer to
+the final database. ``make signoff`` runs it, then the Vt mix check with the
+RVT floor and the TT leakage on the ECO database.
+
 Size
 ----
 
