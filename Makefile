@@ -162,6 +162,41 @@ leakage: $(LAYOUT_DB)
 early: $(STAMPS)/place
 	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
 
+# Hand-off views of the database that goes to chip integration, by default
+# the Vt-recovery ECO's, each corner and each mode in a session of its own
+HANDOFF_DB ?= $(BUILD)/vt_eco.odb
+HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
+HANDOFF := build/handoff
+HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) flow/handoff_corner.tcl flow/handoff_views.tcl flow/handoff_sdc.tcl \
+  flow/dmu_model.sdc flow/dmu_func.sdc flow/dmu_shift.sdc scripts/pin_order.tcl
+HANDOFF_RUN = $(ORFS_ROUTE) run HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF))
+
+.PHONY: handoff handoff-check
+handoff: $(STAMPS)/handoff
+
+$(STAMPS)/handoff: $(STAMPS)/handoff.hash
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_GDS) $(HANDOFF)/dmu.gds
+	for corner in SS TT FF; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_corner.tcl RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_CORNER=$$corner; \
+	done
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	for mode in func shift; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_MODE=$$mode; \
+	done
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order
+	touch $@
+
+# Checks of the hand-off views against the database, the specification's
+# port budgets and the netlist. Each runs to its end, and any miss fails.
+handoff-check: $(STAMPS)/handoff
+	status=0; \
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl RUN_LOG_NAME_STEM=check_handoff_lef || status=1; \
+	python3 scripts/check_handoff_timing.py --views $(HANDOFF) || status=1; \
+	python3 scripts/check_handoff_spef.py --views $(HANDOFF) || status=1; \
+	exit $$status
+
 # Whole sign-off of the final database, then the project's own checks. Each
 # runs to its end, and any miss fails the target.
 signoff: final
@@ -173,6 +208,7 @@ signoff: final
 	python3 scripts/four_state.py || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	python3 scripts/scan_shift.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --out build/sims/scan_final || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 clean:
