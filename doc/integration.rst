@@ -2,98 +2,404 @@ DMU integration notes
 =====================
 
 These notes are for you if you place the DMU in the timing controller. The
-block is one flat hard macro with six SRAMs inside. Its ports and registers
-are described in the DMU interface description, and its function in the DMU
-specification.
+block is one flat hard macro of 253.26 x 180.90 um with six SRAMs inside. Its
+ports and registers are described in the DMU interface description, and its
+function in the DMU specification.
 
-Clocks and resets
------------------
+``make handoff`` writes the views that you receive into ``build/handoff/``,
+from the database named by ``HANDOFF_DB``. By default that is the database of
+the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it. That
+database has not been built yet, so every figure in these notes comes from
+views built from run 5's final database, which is not signed off. Rebuild the
+views once the ECO's database exists, and read the figures again.
 
-``clk`` (841.8 ps) and ``axi_clk`` (1683.6 ps) must come from one source with
-every rising edge of ``axi_clk`` aligned with a rising edge of ``clk``. Paths
-between them are timed as synchronous paths, so the two clocks must not be
-declared asynchronous at the chip level. Port budgets count from the mean
-clock arrival at the block's registers.
+Clocks
+------
 
-``rst_n`` and ``axi_rst_n`` are synchronized inside the block and may be
-driven asynchronously. Hold ``rst_n`` low for at least 64 ``clk`` cycles and
-``axi_rst_n`` for at least 8 ``axi_clk`` cycles, with both clocks running.
+``clk`` (841.8 ps) and ``axi_clk`` (1683.6 ps) must come from one source. Every
+rising edge of ``axi_clk`` must be aligned at the block's pins with a rising
+edge of ``clk``, so ``axi_clk`` rises on every other ``clk`` edge. Paths between
+the two are timed as synchronous paths inside the block, so you must not
+declare the clocks asynchronous at the chip level.
+
+Port budgets count from the mean clock arrival at the block's registers. To
+use them as given, clock the registers that talk to the block at that mean
+arrival, which is the insertion delay below after the edge at the block's
+clock pin. The timing models give the earliest and latest register arrival as
+their clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean (ps)
+     - ``clk`` earliest to latest (ps)
+     - ``axi_clk`` mean (ps)
+     - ``axi_clk`` earliest to latest (ps)
+   * - SS
+     - 325.5
+     - 261.9 to 384.3
+     - 336.7
+     - 327.3 to 347.1
+   * - TT
+     - 259.3
+     - 209.8 to 318.3
+     - 248.2
+     - 241.3 to 256.0
+   * - FF
+     - 225.6
+     - 182.4 to 286.7
+     - 196.8
+     - 191.2 to 203.2
+
+At SS the earliest ``clk`` arrival is at the word register of the red
+store, beside its SRAMs.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low. Each is sampled by two plain flops
+in its own domain, so you may assert and release it asynchronously. The timing
+models give each reset a setup arc into its synchronizer and no hold arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 64 ``clk`` cycles, with ``clk`` and ``axi_clk`` running and the inputs
+       driven
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
 
 The timing generator must delay its own syncs by 48 cycles, because the block
 returns no syncs.
 
-Edges and pin order
--------------------
+Port budgets
+------------
 
-The die is 253.26 x 180.90 um, with the core at (2.16, 3.24). Pins are placed by ``flow/pins.tcl`` in the order below,
-each group spread evenly between the two coordinates given, on the tracks of
-the layers named. Within a group the ports are in dictionary order of their
-names, so bit 0 of a bus comes first and ``comp_wr_data[255]`` is followed by
-``comp_wr_last``.
+Each budget is the time that the chip may use outside the block, in ps after
+the mean clock arrival. An input may change from the mean arrival on, and an
+output holds its value until then, so the earliest budget is 0 ps everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - Pixel in
+     - ``pix_in_*``
+     - west
+     - ``clk``
+     - 340
+     -
+   * - Pixel out
+     - ``pix_out_*``
+     - east
+     - ``clk``
+     -
+     - 420
+   * - Compensation write
+     - ``comp_wr_*``
+     - north
+     - ``clk``
+     - 380
+     - 380
+   * - Sense entry
+     - ``sense_in_*``
+     - south
+     - ``clk``
+     - 460
+     -
+   * - Sense exit
+     - ``sense_out_*``
+     - north
+     - ``clk``
+     -
+     - 460
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - west
+     - ``axi_clk``
+     - 840
+     - 840
+   * - Scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - west
+     - ``clk``, bit 16 on ``axi_clk``
+     - 420
+     - 420
+
+In the shift mode (``scan_en`` high, both clocks at 10 ns) the scan ports get
+4,000 ps and every other port keeps its functional budget.
+
+Supplies and IR drop
+--------------------
+
+The supply pins ``VDD`` and ``VSS`` are on M9, twelve straps each, 1.6 um
+wide at a 21.6 um pitch, running north to south from y = 3.231 to 178.749 um.
+``VSS`` starts at x = 4.06 um and ``VDD`` at x = 6.16 um. Signals use M2 to M7,
+and the abstract blocks M1 to M9 over the whole outline, so you join the block
+on its M9 straps and route no signal over it.
+
+The block's own limit is a static drop of 3% a rail, counting 5 mW for each
+SRAM. Sign-off's analysis of run 5's routed database, with ideal supplies at
+the M9 pins, gave 2.31% on ``VDD`` and 1.54% on ``VSS``. The drops of the chip's
+grid and the block's add, so if the chip holds each rail to 3% from its bumps
+to the cells, its grid may drop at most 0.69% on ``VDD`` and 1.46% on ``VSS`` up
+to the block's pins. The drop of the ECO's database has not been measured.
+
+North and south pin order
+-------------------------
+
+``scripts/pin_order.tcl`` writes the pin order from the database that
+``make handoff`` reads. It writes every north and south pin, west to east, with
+its layer and x position to ``build/handoff/dmu_pin_order.csv``, and the table
+below to ``build/handoff/dmu_pin_order.rst``. This table was written from run
+5's final database. Pins sit on the track grid of their layer, so the step
+between two pins is not constant.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Group, in order
+     - Ports
      - Layers
-     - From (um)
-     - To (um)
+     - Pins
+     - First x (um)
+     - Last x (um)
    * - north
-     - ``comp_wr_data[0..255]``, ``comp_wr_last``, ``comp_wr_line[0..11]``, ``comp_wr_ready``, ``comp_wr_valid``, west to east
+     - ``comp_wr_data[0]`` to ``comp_wr_data[255]``
      - M5
-     - x = 29.38
-     - x = 123.11
+     - 256
+     - 17.052
+     - 110.940
    * - north
-     - ``sense_out_data[0..255]``, ``sense_out_valid``, west to east
-     - M5 and M7 in turn
-     - x = 150.19
-     - x = 180.19
+     - ``comp_wr_last``
+     - M5
+     - 1
+     - 111.276
+     - 111.276
+   * - north
+     - ``comp_wr_line[0]`` to ``comp_wr_line[11]``
+     - M5
+     - 12
+     - 111.660
+     - 115.692
+   * - north
+     - ``comp_wr_ready``
+     - M5
+     - 1
+     - 116.076
+     - 116.076
+   * - north
+     - ``comp_wr_valid``
+     - M5
+     - 1
+     - 116.460
+     - 116.460
+   * - north
+     - ``sense_out_data[0]`` to ``sense_out_data[255]``
+     - M5 and M7
+     - 256
+     - 149.772
+     - 179.536
+   * - north
+     - ``sense_out_valid``
+     - M5
+     - 1
+     - 179.676
+     - 179.676
    * - south
-     - ``sense_in_data[0..255]``, ``sense_in_valid``, west to east
-     - M5 and M7 in turn
-     - x = 150.19
-     - x = 180.19
-   * - west
-     - ``s_axi_*``, south to north
-     - M4
-     - y = 10.26
-     - y = 80.46
-   * - west
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``
-     - M4
-     - y = 85.72
-     - y = 96.25
-   * - west
-     - ``pix_in_*``
-     - M4
-     - y = 101.52
-     - y = 136.62
-   * - west
-     - ``scan_in*``, ``scan_out*``
-     - M4
-     - y = 141.88
-     - y = 171.72
-   * - east
-     - ``pix_out_*``
-     - M4
-     - y = 55.89
-     - y = 126.09
+     - ``sense_in_data[0]`` to ``sense_in_data[255]``
+     - M5 and M7
+     - 256
+     - 149.772
+     - 179.536
+   * - south
+     - ``sense_in_valid``
+     - M5
+     - 1
+     - 179.676
+     - 179.676
 
-The sense bus enters on the south edge and leaves on the north edge at the
-same x, so the compensation update engine and the sense receiver can line up
-their own pins with it.
+The sense bus alternates M5 and M7, bit 0 on M5. Each ``sense_in_`` pin on the
+south edge has its ``sense_out_`` pin on the north edge at the same x and on the
+same layer, so the sense receiver and the compensation update engine can line
+up with it directly.
 
-Power
------
+Hand-off views
+--------------
 
-The supply pins are on M9. Signals use M1 to M7 only, so the chip can route
-over the block on M8 and above where its own grid allows. The block's static
-drop has not been measured yet. Its share of the drop budget must be agreed
-with the chip level, because the drops of the levels add.
+Run ``make handoff`` to build the views and ``make handoff-check`` to check
+them. ``make signoff`` runs the checks too. Each corner and each mode is
+written in an OpenROAD session of its own.
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-The hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF and SDC)
-are not built yet, because the block is not routed.
+   * - File
+     - Contents and how it is made
+     - Check
+   * - ``dmu.gds``
+     - the GDS of ``HANDOFF_DB``, copied
+     - sign-off's DRC and LVS of the same database
+   * - ``dmu.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: the pins, M1 to M9
+       blocked over the outline, ``VDD`` and ``VSS`` on M9
+     - ``scripts/check_handoff_lef.tcl``: pin names both ways, directions,
+       use, the layer and place of every pin shape, the size, the supplies on
+       M9 and the obstructions, all against the database
+   * - ``dmu.v``
+     - the netlist for simulation and timing, without supply ports and
+       without tap, filler and decap cells
+     - read by the SPEF check
+   * - ``dmu_power.v``
+     - the netlist for LVS, with ``VDD`` and ``VSS`` ports and every cell
+     - none
+   * - ``dmu_ss.spef``, ``dmu_tt.spef``, ``dmu_ff.spef``
+     - OpenRCX with the platform's rules, one extraction in each corner's
+       session, read back there before the model is written
+     - ``scripts/check_handoff_spef.py``: every net of ``dmu.v`` that joins two
+       or more pins or ports has parasitics
+   * - ``dmu_ss.lib``, ``dmu_tt.lib``, ``dmu_ff.lib``
+     - ``write_timing_model`` with only that corner's cell libraries, the SRAM
+       view and that corner's SPEF loaded, from ``flow/dmu_model.sdc``, which
+       has no ``set_driving_cell``. Functional mode, ``scan_en`` at 0
+     - ``scripts/check_handoff_timing.py``: each model loads in OpenSTA and
+       times ``tests/handoff/dmu_wrapper.v`` against the budgets above, with
+       the drive and load of sign-off's configuration
+   * - ``dmu_ss.latency``, ``dmu_tt.latency``, ``dmu_ff.latency``
+     - the mean clock arrivals above
+     - used by the timing check
+   * - ``dmu_func.sdc``, ``dmu_shift.sdc``
+     - each mode's constraints written back by ``write_sdc``, with the
+       register that each budget counts from resolved to a pin name, so that
+       the files stand alone
+     - none in ``make handoff-check``, see below
+   * - ``dmu_pin_order.csv``, ``dmu_pin_order.rst``
+     - the pin order above
+     - none
+
+Use ``dmu.v`` with the SPEF of a corner and ``dmu_func.sdc`` or
+``dmu_shift.sdc`` to time the block flat, and the Liberty models to time the
+chip with the block as one cell. In the chip's SDC, keep the block's
+exceptions on the resets and its case analysis of ``scan_en``, and replace its
+port delays with the chip's own paths.
+
+The views of run 5 took 10.5 minutes on three threads: 1.6 to 2.0 minutes for
+each corner, 0.4 minutes for the abstract and netlists, and 2.3 to 2.5 minutes
+for each mode's constraints. The checks took 30 seconds.
+
+Check results on run 5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract check passed with 998 pins, 211 on M4, 529 on M5, 256 on M7 and
+the two supplies on M9. The SPEF check passed at every corner: each SPEF gives
+parasitics for all 64,394 nets that join two or more pins. The ten nets
+without them are the unread inputs that the sign-off configuration lists
+(``pix_in_hsync``, address bits 1:0 and five ``s_axi_wdata`` bits).
+
+The timing check passed at every corner. Setup and hold are judged at SS and
+FF and reported at TT. The worst slack of each interface, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Pixel in
+     - 252.5
+     - 72.1
+     - 380.1
+     - 32.6
+   * - Pixel out
+     - 210.8
+     - 97.2
+     - 290.2
+     - 40.5
+   * - Compensation write in
+     - 61.2
+     - 51.7
+     - 228.2
+     - 29.1
+   * - Compensation write out
+     - 209.3
+     - 215.8
+     - 311.9
+     - 113.6
+   * - Sense entry
+     - 99.6
+     - 59.9
+     - 211.5
+     - 27.6
+   * - Sense exit
+     - 100.2
+     - 76.3
+     - 210.0
+     - 28.1
+   * - AXI in
+     - 495.8
+     - 75.1
+     - 657.1
+     - 26.0
+   * - AXI out
+     - 621.9
+     - 107.4
+     - 722.4
+     - 49.0
+   * - Scan in, bits 0 to 15
+     - 186.8
+     - 53.2
+     - 302.1
+     - 30.6
+   * - Scan out, bits 0 to 15
+     - 161.8
+     - 94.6
+     - 272.5
+     - 45.6
+   * - Scan in, bit 16
+     - 1154.7
+     - 22.6
+     - 1193.8
+     - 9.6
+   * - Scan out, bit 16
+     - 1074.8
+     - 148.7
+     - 1141.3
+     - 85.4
+
+The mode constraints were read once by hand in OpenSTA on ``dmu.v`` with the SS
+libraries and ``dmu_ss.spef``. With ``dmu_func.sdc`` they gave sign-off's
+figures for run 5 at SS: setup WNS -37.53 ps and TNS -168.83 ps, and hold
+-15.17 ps from ``scan_in[16]``. A second session with the derates set to 1.0
+gave the worst slack of each interface within 27 ps of the SS model. Most of
+that gap comes from the register that the written constraints count the
+``clk`` budgets from, whose clock arrives 22 ps after the mean at SS.
+
+What the views rest on
+----------------------
+
+* The SRAMs have only a typical timing view, used at every corner, so every
+  timing figure of these views is an estimate.
+* The Liberty models carry no on-chip variation, because
+  ``write_timing_model`` ignores the SDC's derates (it wrote the same arcs with
+  and without them). Sign-off times with 5% on cells and nets and 10% on the
+  SRAMs. The flat netlist shows the hold of ``scan_in[16]`` at SS as 21.6 ps
+  without the derates, close to the model's 22.6 ps, and as a miss of
+  15.2 ps with them. Add your own margin to the models' arcs, or time the
+  block flat.
+* The input arcs of the models are single values, taken with no driver on
+  the port, and the models cover the functional mode only.
+* ASAP7 has one set of extraction rules, so the three SPEF files carry the
+  same parasitics. Only the cell libraries differ between the corners.
+* Run 5's database is not signed off. Its routing, DRC and LVS checks fail,
+  setup misses by 37.5 ps at SS, and hold misses at nine endpoints.

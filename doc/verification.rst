@@ -253,6 +253,22 @@ Each of the project's own checks was run once on a bad input and failed:
        is held, so that it can write a beat every cycle
      - both assertions fail at step 11, at red bank 0's stand-in and in the
        proof's top, ``DONE (FAIL, rc=2)``
+   * - ``scripts/check_handoff_lef.tcl``
+     - a copy of run 5's abstract with ``comp_wr_data[7]`` on M7 and
+       ``comp_wr_ready`` as an input
+     - fails "directions" and "shapes", one pin each, exit status 2
+   * - ``scripts/check_handoff_lef.tcl``
+     - a copy of the same abstract 0.27 um taller and without
+       ``sense_in_valid``
+     - fails "size" and "names missing", exit status 2
+   * - ``scripts/check_handoff_timing.py``
+     - run 5's SS model with the setup arc of ``comp_wr_data[0]`` 400 ps
+       longer, and its FF model cut in half
+     - fails the compensation write input at SS (setup -101.0 ps) and the
+       load at FF (a syntax error), exit status 1
+   * - ``scripts/check_handoff_spef.py``
+     - run 5's SS SPEF without the parasitics of one net
+     - fails at SS with net ``_00499_`` missing, exit status 1
 
 On the current design all of them pass: the floorplan check on the placed
 database of run 3, the Vt mix and outline check on run 3's global-routed
@@ -260,4 +276,6 @@ database (SLVT 7.40% of 62,088 cells, die aspect 1.4000), the four-state run
 with 12 of 12 outputs known after the minimum reset (the shortest passing core
 reset was 47 cycles, again on the RTL of commit ``321404a``), the write data
 proof on the same RTL, and the scan shift run with 17 of 17 chains on the
-placed database of run 3.
+placed database of run 3. The three hand-off checks pass on the views that
+``make handoff`` built from run 5's final database, with the results given in
+the DMU integration notes (Hand-off views).

@@ -69,12 +69,13 @@ def fail(message):
     sys.exit(1)
 
 
-# Return the first port entry of the functional mode that matches a port
-# and gives a budget in the given direction, as sign-off reads them
+# Match a port name to a pattern, a bus bit only exactly
 def matches(name, pattern):
     return name == pattern or ("[" not in pattern and fnmatch.fnmatchcase(name, pattern))
 
 
+# Return the first port entry of the functional mode that matches a port
+# and gives a budget in the given direction, as sign-off reads them
 def budget(entries, port, direction):
     key = f"{direction}_ns"
     for entry in entries:
@@ -85,6 +86,7 @@ def budget(entries, port, direction):
     return None
 
 
+# Return the first functional clock entry that matches a clock
 def clock_entry(entries, clock):
     for entry in entries:
         if "func" in entry.get("modes", ["func"]) and matches(clock, entry["name"]):
@@ -92,6 +94,7 @@ def clock_entry(entries, clock):
     return None
 
 
+# Return the wrapper's ports, one for each bit, with their directions
 def port_names(wrapper):
     names = []
     text = open(wrapper).read()
@@ -139,6 +142,7 @@ flavor = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[driver_cell.rsplit("_", 1)[1]]
 ports = port_names(WRAPPER)
 if not ports:
     fail(f"no ports in {WRAPPER}")
+directions = dict(ports)
 groups = {name: [] for name, *_ in INTERFACES}
 budgets = {}
 loose = []
@@ -209,7 +213,7 @@ for corner in args.corners:
     lines.append("set_case_analysis 0 [get_ports scan_en]")
     for port, (clock, (low, high)) in budgets.items():
         early, late = low * 1000.0, high * 1000.0
-        if dict(ports)[port] == "input":
+        if directions[port] == "input":
             lines.append(f"set_input_delay -clock {clock} -max {mean[clock] + late:.1f} [get_ports {{{port}}}]")
             lines.append(f"set_input_delay -clock {clock} -min {mean[clock] + early:.1f} [get_ports {{{port}}}]")
         else:
