@@ -174,7 +174,10 @@ HANDOFF_RUN = $(ORFS_ROUTE) run HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=
 .PHONY: handoff handoff-check
 handoff: $(STAMPS)/handoff
 
-$(STAMPS)/handoff: $(STAMPS)/handoff.hash
+# Build the Vt-recovery ECO first when its database is the one handed off
+HANDOFF_STAGE := $(if $(filter $(BUILD)/vt_eco.odb,$(HANDOFF_DB)),$(STAMPS)/vt_eco)
+
+$(STAMPS)/handoff: $(HANDOFF_STAGE) $(STAMPS)/handoff.hash
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_GDS) $(HANDOFF)/dmu.gds
