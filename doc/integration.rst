@@ -385,8 +385,9 @@ gave the worst slack of each interface within 27 ps of the SS model. Most of
 that gap comes from the register that the written constraints count the
 ``clk`` budgets from, whose clock arrives 22 ps after the mean at SS.
 ``dmu_shift.sdc`` read in the same way, but OpenSTA passes no clock through a
-clock gate whose scan enable is held at 1, so it left 6,912 endpoints behind
-the gates untimed. Sign-off times them.
+clock gate whose scan enable is held at 1, so it left 6,912 endpoints untimed,
+at the registers behind the gates and the ports that they drive. Sign-off
+times them.
 
 What the views rest on
 ----------------------
