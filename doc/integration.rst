@@ -386,8 +386,8 @@ that gap comes from the register that the written constraints count the
 ``clk`` budgets from, whose clock arrives 22 ps after the mean at SS.
 ``dmu_shift.sdc`` read in the same way, but OpenSTA passes no clock through a
 clock gate whose scan enable is held at 1, so it left 6,912 endpoints untimed,
-at the registers behind the gates and the ports that they drive. Sign-off
-times them.
+those that the registers behind the gates capture or feed. Sign-off times
+them.
 
 What the views rest on
 ----------------------
