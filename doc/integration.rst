@@ -79,8 +79,10 @@ returns no syncs.
 Port budgets
 ------------
 
-Each budget is the time that the chip may use outside the block, in ps after
-the mean clock arrival. An input may change from the mean arrival on, and an
+Each budget is the part of the clock period, in ps, that the chip may use
+outside the block. An input may arrive up to its budget after the mean clock
+arrival at the block's registers, and an output is valid at least its budget
+before the next one. An input may change from the mean arrival on, and an
 output holds its value until then, so the earliest budget is 0 ps everywhere.
 
 .. list-table::
@@ -300,8 +302,9 @@ Check results on run 5
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The abstract check passed with 998 pins, 211 on M4, 529 on M5, 256 on M7 and
-the two supplies on M9. The SPEF check passed at every corner: each SPEF gives
-parasitics for all 64,394 nets that join two or more pins. The ten nets
+the two supplies on M9. The SPEF check passed at every corner, and each SPEF
+gives parasitics for all 64,394 nets that join two or more pins or ports. The
+ten nets
 without them are the unread inputs that the sign-off configuration lists
 (``pix_in_hsync``, address bits 1:0 and five ``s_axi_wdata`` bits).
 
