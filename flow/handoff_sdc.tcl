@@ -18,8 +18,9 @@ foreach corner {ss tt ff} {
 }
 
 # Read the mode against the built tree, and write it with each budget's
-# reference register resolved, so that the file needs no sign-off helper.
-# The helper picks the register nearest the mean at all three corners.
+# reference register resolved, so that the file stands without the mode's
+# arrival procedures. They pick the register nearest the mean at all three
+# corners.
 set ::clock_tree_built 1
 read_sdc $::env(DMU_FLOW_DIR)/dmu_$mode.sdc
 set_propagated_clock [all_clocks]
