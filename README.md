@@ -17,10 +17,12 @@ iterations on the command line, to a final database and GDS, and the whole
 sign-off ran on it in both modes at every corner. It ended in SIGNOFF OPEN:
 22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and the
 record stay open. 2,300 router markers are left, most of them at the table
-strips, setup misses by 37.5 ps at SS and hold by 15.2 ps on extracted
-parasitics, and the ECO stage on the routed database has not yet completed
-a route. The run records (`runs/r04-read-register.rst`,
-`runs/r05-placement-route.rst`) give the causes and the next changes.
+strips, and setup misses by 37.5 ps at SS and hold by 15.2 ps on extracted
+parasitics. Run 6 spread the table groups over their strips and built the
+planned clock tree; its first detailed-route iteration left as many
+violations as run 5's. The Vt-recovery ECO and the hand-off views were built
+and checked on run 5's database, which is not closed. The run records in
+`runs/` give the causes and the next changes.
 
 ## Targets
 
@@ -43,13 +45,14 @@ sign-off run.
 | Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 1,755 violations and 195 shorts by sign-off's count | open |
 | DRC and LVS | clean | markers in 8 rules; 100 shorts in LVS | open |
 | SLVT share | at most 25% of cells | 8.83% of 62,462 | met so far |
-| RVT share after the ECO | at least 30% | 63.6% before any ECO | not run |
+| RVT share after the ECO | at least 30%, SLVT at most 25% | 76.09% RVT, 4.69% SLVT of 62,462 after the Vt-recovery ECO on run 5's database, which is not closed (63.56% and 8.83% before) | measured, not closed |
 | Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.31% on VDD, 1.54% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
 | Power | reported | 81.09 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
 | Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
 | Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 62,462 routed | recorded |
-| TT leakage before and after the ECO | reported | 142.95 uW in the cells and 773.4 uW estimated for the SRAMs on the final database (`make leakage`); the ECO has not run | open |
+| TT leakage before and after the ECO | reported | cells 142.95 uW before and 115.73 uW after the Vt-recovery ECO on run 5's database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`, `runs/r05-vt-eco-handoff.rst`) | measured, not closed |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from run 5's database by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets) | built, not closed |
 
 ## What is closed and what is open
 
@@ -71,24 +74,34 @@ Closed:
 - a whole sign-off run in both modes on run 5's routed database, with every
   miss listed in `signoff/pending`, and the project's own checks on the same
   database;
-- static IR drop and power on run 5's routed database.
+- static IR drop and power on run 5's routed database;
+- the Vt-recovery ECO as a make stage with its own sign-off configuration,
+  and the hand-off views with their checks and the integration notes
+  (`doc/integration.rst`), each tried on run 5's database.
 
 Open, with their rows in `signoff/pending`:
 
 - detailed routing: the flow lets the router run to its own end, which
   takes longer than a session, so run 5 was bounded at two iterations; 1,412
-  of its 2,300 markers sit at the table strips, so routing, DRC and LVS fail;
+  of its 2,300 markers sit at the table strips, so routing, DRC and LVS fail.
+  Spreading the table groups over their strips (run 6) lowered their density
+  but not the router's first-iteration count;
 - timing: setup misses inside the blue lane behind hold buffers on a shared
   net, and hold at nine endpoints at FF, worst from `scan_in[16]`, with no
   repair yet on the routed database;
 - clock tree: port-register skew is over its limit in run 5. The flow now
-  builds the tree to the plan's clocking section, which on run 5's placement
-  brought the port registers within 33.6 ps of their mean but left one leaf
-  at 143 ps of clock slew, and it has not been routed;
+  builds the tree to the plan's clocking section, with leaf-driving buffers
+  at their loads on each side of an SRAM column. On run 5's placement that
+  brought the port registers within 26.7 ps of their mean at every corner and
+  the worst clock slew at a register to 36.4 ps at TT, but left 141.5 ps at
+  the input of one leaf-driving buffer at the end of a long level-3 wire,
+  and it has not been routed;
 - electrical: slew over the limit on 15 `scan_en` pins at SS;
 - the ECO stage (`make eco`) is in the flow but has not completed a route on
-  any database, and the Vt-recovery ECO, leakage after it and the hand-off
-  views have not started.
+  any database;
+- the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
+  views (`make handoff`, `doc/integration.rst`) have run only on run 5's
+  database, which is not closed, so their sign-off stays open.
 
 ## Building and testing
 
@@ -116,7 +129,9 @@ Other targets:
 | `make report` | placed timing, density and picture |
 | `make groute`, `make route`, `make final` | clock trees, global and detailed routing, GDS and the final reports |
 | `make eco` | timing repair on the routed database, `build/flow/eco.odb` with `build/flow/eco_report.txt`, which the final stage then takes as its routed database |
-| `make signoff` | the whole design to GDS, then `signoff run` and the project's own checks |
+| `make vt_eco` | the Vt-recovery ECO on the final database, `build/flow/vt_eco.odb` and its GDS |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` (`HANDOFF_DB=` for another database) and their checks |
+| `make signoff` | the whole design to GDS and the Vt-recovery ECO, then `signoff run` of both configurations, the hand-off checks and the project's own checks |
 | `make formal` | the proof that the write data register holds each beat until the macros take it (SymbiYosys) |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make check-layout` | the Vt mix and outline of `build/flow/final.odb` (`LAYOUT_DB=` for another) |
