@@ -17,18 +17,25 @@ RTL_FILES := $(abspath $(shell python3 -c 'import json; print(" ".join(json.load
 # sets this list itself, so only the command line can extend it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# From the tree on, free the delay cells HB1xp67 to HB4xp67 for hold repair,
+# which the platform's *xp* pattern bars with the other fractional cells. On
+# run 6's placement, hold repair after the tree then needed 3,362 cells
+# (339 um2) in place of 7,427 buffers (541 um2).
+DONT_USE_ROUTE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* HAxp5* SDF* ICG* DFFHQx4*
+
 # Threads of every flow stage, and of detailed routing
 THREADS ?= 8
 ROUTE_THREADS ?= 14
 
 ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  NUM_CORES=$(THREADS) \
   DMU_FLOW_DIR=$(CURDIR)/flow DMU_BUILD_DIR=$(CURDIR)/$(BUILD) DMU_VERILOG_FILES='$(RTL_FILES)'
 
 # Settings through placement, and those of the stages after it, which add
 # the second corner
-ORFS = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
-ORFS_ROUTE = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk
+ORFS = $(ORFS_CALL) DONT_USE_CELLS='$(DONT_USE)' DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+ORFS_ROUTE = $(ORFS_CALL) DONT_USE_CELLS='$(DONT_USE_ROUTE)' DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk
 
 PYTHON_EXE ?= python3
 
@@ -66,7 +73,7 @@ vt_eco: $(STAMPS)/vt_eco
 # checkout, so that a checkout in another folder reuses the build.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(DONT_USE)'; sha256sum $(patsubst $(CURDIR)/%,%,$($(shell echo $* | tr a-z A-Z)_INPUTS)); } > $@.new
+	@{ echo '$(DONT_USE)'$(if $(filter synth floorplan place report,$*),, '$(DONT_USE_ROUTE)'); sha256sum $(patsubst $(CURDIR)/%,%,$($(shell echo $* | tr a-z A-Z)_INPUTS)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis

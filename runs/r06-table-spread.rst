@@ -132,3 +132,24 @@ Detailed route
 The first iteration left 17,222 violations in 42 minutes, against 16,653 in
 33.6 minutes in run 5. Lower cell density in the strips did not lower the
 count.
+
+Trial: delay cells for hold repair
+----------------------------------
+
+The tree stage was run again on run 6's placed database, on 3 threads, with
+the delay cells ``HB1xp67`` to ``HB4xp67`` freed for the tree and later
+stages. The platform's ``*xp*`` pattern bars them with the other fractional
+cells. Nothing else changed.
+
+============================================ ============ ============
+After the tree and its repair                Run 6        Trial
+============================================ ============ ============
+Hold cells (``hold*`` instances)             7,427        3,362
+Their area                                   541 um2      339 um2
+Setup WNS at SS                              -24.3 ps     -24.3 ps
+Hold WNS at FF                               +1.8 ps      +4.1 ps
+============================================ ============ ============
+
+3,231 of the trial's hold cells are ``HB4xp67``. The flow now frees these
+cells from the tree on (``DONT_USE_ROUTE`` in the Makefile). No routed run
+has used them yet, so their pin access is untried.
