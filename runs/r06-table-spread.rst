@@ -124,14 +124,88 @@ and M5 over the strips.
 Detailed route
 --------------
 
+The router ran to its own end on 12 threads, with no bound, and left no
+violation after its seventh iteration, in 2 hours 58 minutes at a peak of
+29.9 GB:
+
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 17222.
-   [INFO DRT-0267] cpu time = 07:39:05, elapsed time = 00:42:15, memory = 23831.74 (MB), peak = 26823.59 (MB)
+   [INFO DRT-0199]   Number of violations = 1876.
+   [INFO DRT-0199]   Number of violations = 1019.
+   [INFO DRT-0199]   Number of violations = 39.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 29:39:06, elapsed time = 02:57:38, memory = 26448.74 (MB), peak = 29872.89 (MB)
 
-The first iteration left 17,222 violations in 42 minutes, against 16,653 in
-33.6 minutes in run 5. Lower cell density in the strips did not lower the
-count.
+=========================================== ================ ================
+Figure                                      Run 5            Run 6
+=========================================== ================ ================
+Violations after the first iteration        16,653           17,222
+First iteration, elapsed                    33.6 min (14 th) 42.2 min (12 th)
+Violations after the second iteration       2,300            1,876
+Violations after the third iteration        not run          1,019
+Violations at the router's end              not run          0, after 7
+Whole detailed route, elapsed               84.1 min, bound  177.6 min
+=========================================== ================ ================
+
+Lower cell density in the strips did not lower the first iteration's count.
+Where its violations lay was not recorded, so whether the longer table wires
+on M3 and M5 offset the lower density is not known. The later iterations
+converged where run 5's had not: the fourth left 39 violations.
+
+.. image:: r06-routed.png
+   :width: 100%
+
+Timing on extracted parasitics
+------------------------------
+
+The final stage ran on the routed database without the ECO stage, which
+would have taken a second detailed route's time (``make final -o
+build/flow/stamps/eco``). Its layout picture step then stopped, because it
+reads the ECO stage's marker report, and it was run by hand on the route
+stage's report, which is empty.
+
+.. code-block:: text
+
+   slow setup WNS     -9.5 ps  TNS       -9.5 ps  1 failing endpoints
+   fast hold  WNS     -8.3 ps  TNS      -37.5 ps  19 failing endpoints
+   slow    clk       877 port registers, mean 316.4 ps, 295.0 to 354.4 ps, spread 59.5 ps, worst 38.1 ps from the mean
+   fast    clk       877 port registers, mean 199.6 ps, 185.9 to 250.2 ps, spread 64.3 ps, worst 50.5 ps from the mean
+
+.. image:: r06-clock-tree.png
+   :width: 100%
+
+Sign-off
+--------
+
+``signoff run signoff/dmu.toml -j 12`` ran on the final database with the
+pending list as it stood at ``dc02873``, with the project's own checks beside
+it. Routing, LVS and electrical now pass: sign-off failed them only because
+their pending rows had nothing left to excuse, and the rows are removed.
+
+=========== ====================================== ================================
+Check       Run 5                                  Run 6
+=========== ====================================== ================================
+routing     1,755 violations, 195 shorts           passes
+lvs         100 shorts                             passes
+electrical  15 pins over 320 ps at SS              passes
+slack       setup -37.5 ps SS, hold -15.2 ps SS    setup -9.5 ps SS (1 endpoint), hold -8.3 ps FF (19)
+clocks      port skew 54.3 ps SS, slew passes      port skew 46.5 / 49.1 / 52.4 ps at SS / TT / FF, slew 62.7 ps at TT (4 pins)
+=========== ====================================== ================================
+
+The worst setup path runs inside the red divider, from stage 8 to stage 9 of
+its carry chain. The worst hold path runs from the reset control's
+``reset_stage[2]`` to a scan input of the red store's word register. The
+port registers over the limit are led by the fill port's ``held_line[3]``,
+as in run 5. The tree was built before the leaf-driving buffers were placed
+at their loads, which on run 5's placement held the port registers within
+26.7 ps of their mean. The own checks passed on the final database: the
+floorplan and scan check, the Vt mix and outline check (SLVT 9.13% of 63,454
+cells, aspect 1.4000), the scan shift simulation of the final netlist and
+the four-state reset simulation. The TT leakage is 149.33 uW in the cells
+and 773.4 uW estimated for the SRAMs.
 
 Trial: delay cells for hold repair
 ----------------------------------

@@ -7,29 +7,27 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Routed layout of run 5, M3 to M7, with the router's markers in red](runs/r05-routed.png)
+![Routed layout of run 6, M3 to M7; the router left no markers](runs/r06-routed.png)
 
 The design is **not signed off**. The RTL, model and testbench pass, and the
 RTL is frozen with its outline (a die of 253.26 x 180.90 um), with the
 changes since the freeze that reports called for (the plan, "RTL freeze").
-Run 5 went from synthesis through detailed routing, bounded at two
-iterations on the command line, to a final database and GDS, and the whole
-sign-off ran on it in both modes at every corner. It ended in SIGNOFF OPEN:
-22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and the
-record stay open. 2,300 router markers are left, most of them at the table
-strips, and setup misses by 37.5 ps at SS and hold by 15.2 ps on extracted
-parasitics. Run 6 spread the table groups over their strips and built the
-planned clock tree; its first detailed-route iteration left as many
-violations as run 5's. The Vt-recovery ECO and the hand-off views were built
+Run 6 went from run 5's synthesized netlist through placement, the planned
+clock tree and a detailed route that ran to its own end with no violation
+left, to a final database and GDS, and the whole sign-off ran on it in both
+modes at every corner. Routing, LVS and electrical now pass. Setup misses by
+9.5 ps at one endpoint and hold by 8.3 ps at FF, and the port-register skew
+and the clock slew at four pins are over their limits. No ECO has run on the
+routed database yet. The Vt-recovery ECO and the hand-off views were built
 and checked on run 5's database, which is not closed. The run records in
 `runs/` give the causes and the next changes.
 
 ## Targets
 
-Figures come from run 5's final database and whole sign-off run (RTL at
-commit `633c6ab`, flow at commit `8c1e979`) unless noted. The bench figures
+Figures come from run 6's final database and whole sign-off run (RTL at
+commit `633c6ab`, flow at commit `dc02873`) unless noted. The bench figures
 come from `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
-on commit `633c6ab`, and the same checks passed again in run 5's whole
+on commit `633c6ab`, and the same checks passed again in run 6's whole
 sign-off run.
 
 | Target | Specification | Measured | Status |
@@ -37,21 +35,21 @@ sign-off run.
 | Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS -37.5 ps, TNS -168.8 ps, 10 endpoints, on extracted parasitics, with repair after the tree and on global-route parasitics | open |
-| Hold | SS and FF | -15.2 ps at SS, -12.4 ps at FF (9 endpoints), worst from `scan_in[16]` | open |
-| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | slew passes; port skew 54.3 ps at SS (11 of 877 registers over), register spread 105.6 ps | open |
+| Core clock | 841.8 ps at SS with OCV | WNS -9.5 ps, TNS -9.5 ps, 1 endpoint, on extracted parasitics, with repair after the tree and on global-route parasitics | open |
+| Hold | SS and FF | met at SS; -8.3 ps at FF (19 endpoints), worst from the reset control to a scan input | open |
+| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | slew 62.7 ps at TT at 4 of 10,489 pins; port skew 46.5, 49.1 and 52.4 ps at SS, TT and FF (33, 15 and 15 of 877 registers over); register spread 84.9 ps at SS | open |
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
 | Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
-| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; 1,755 violations and 195 shorts by sign-off's count | open |
+| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
 | DRC and LVS | clean | markers in 8 rules; 100 shorts in LVS | open |
-| SLVT share | at most 25% of cells | 8.83% of 62,462 | met so far |
+| SLVT share | at most 25% of cells | 9.13% of 63,454 | met so far |
 | RVT share after the ECO | at least 30%, SLVT at most 25% | 76.09% RVT, 4.69% SLVT of 62,462 after the Vt-recovery ECO on run 5's database, which is not closed (63.56% and 8.83% before) | measured, not closed |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.31% on VDD, 1.54% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
-| Power | reported | 81.09 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.77% on VDD, 1.95% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | 81.9 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
 | Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 62,462 routed | recorded |
-| TT leakage before and after the ECO | reported | cells 142.95 uW before and 115.73 uW after the Vt-recovery ECO on run 5's database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`, `runs/r05-vt-eco-handoff.rst`) | measured, not closed |
+| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 63,454 routed | recorded |
+| TT leakage before and after the ECO | reported | cells 142.95 uW before and 115.73 uW after the Vt-recovery ECO on run 5's database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`, `runs/r05-vt-eco-handoff.rst`). Run 6's cells: 149.33 uW before any ECO | measured, not closed |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from run 5's database by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets) | built, not closed |
 
 ## What is closed and what is open
@@ -71,37 +69,33 @@ Closed:
 - constraints for both modes and the flow to a routed GDS (`make final`),
   with repair after the tree and on global-route parasitics, and the early
   sign-off passing on the placed database;
-- a whole sign-off run in both modes on run 5's routed database, with every
+- a detailed route that runs to its own end with no violation left, and
+  sign-off's routing, LVS and electrical checks passing on run 6's database;
+- a whole sign-off run in both modes on run 6's routed database, with every
   miss listed in `signoff/pending`, and the project's own checks on the same
   database;
-- static IR drop and power on run 5's routed database;
+- static IR drop and power on run 6's routed database;
 - the Vt-recovery ECO as a make stage with its own sign-off configuration,
   and the hand-off views with their checks and the integration notes
   (`doc/integration.rst`), each tried on run 5's database.
 
 Open, with their rows in `signoff/pending`:
 
-- detailed routing: the flow lets the router run to its own end, which
-  takes longer than a session, so run 5 was bounded at two iterations; 1,412
-  of its 2,300 markers sit at the table strips, so routing, DRC and LVS fail.
-  Spreading the table groups over their strips (run 6) lowered their density
-  but not the router's first-iteration count;
-- timing: setup misses inside the blue lane behind hold buffers on a shared
-  net, and hold at nine endpoints at FF, worst from `scan_in[16]`, with no
-  repair yet on the routed database;
-- clock tree: port-register skew is over its limit in run 5. The flow now
-  builds the tree to the plan's clocking section, with leaf-driving buffers
-  at their loads on each side of an SRAM column. On run 5's placement that
-  brought the port registers within 26.7 ps of their mean at every corner and
-  the worst clock slew at a register to 36.4 ps at TT, but left 141.5 ps at
-  the input of one leaf-driving buffer at the end of a long level-3 wire,
-  and it has not been routed;
-- electrical: slew over the limit on 15 `scan_en` pins at SS;
-- the ECO stage (`make eco`) is in the flow but has not completed a route on
-  any database;
+- timing: setup misses by 9.5 ps in the red divider and hold by 8.3 ps at FF
+  at 19 endpoints on run 6's database, and the ECO stage (`make eco`), which
+  repairs them on the routed database, has not completed a route on any
+  database;
+- clock tree: port-register skew is over its limit at every corner in run 6,
+  led by the fill port's `held_line`, and four table registers see 62.7 ps
+  of clock slew at TT. Run 6's tree was built before the leaf-driving buffers
+  were placed at their loads on each side of an SRAM column; on run 5's
+  placement that change brought the port registers within 26.7 ps of their
+  mean at every corner, but it has not been routed;
+- DRC: see `signoff/pending` for run 6's figure;
 - the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
   views (`make handoff`, `doc/integration.rst`) have run only on run 5's
-  database, which is not closed, so their sign-off stays open.
+  database, which is not closed, so their sign-off stays open;
+- the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
 
 ## Building and testing
 
