@@ -193,7 +193,21 @@ lvs         100 shorts                             passes
 electrical  15 pins over 320 ps at SS              passes
 slack       setup -37.5 ps SS, hold -15.2 ps SS    setup -9.5 ps SS (1 endpoint), hold -8.3 ps FF (19)
 clocks      port skew 54.3 ps SS, slew passes      port skew 46.5 / 49.1 / 52.4 ps at SS / TT / FF, slew 62.7 ps at TT (4 pins)
+drc         8 rules                                2 rules: M6.W.2 (82), V7.M7.EN.1 (12)
+IR drop     2.31% VDD, 1.54% VSS                   2.77% VDD, 1.95% VSS
+Power (TT)  81.09 mW                               81.9 mW
 =========== ====================================== ================================
+
+.. code-block:: text
+
+   SIGNOFF FAIL dmu (not signed off): 22 passed; failed: routing, lvs, electrical; open: drc, slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing, LVS and electrical failed there only on the rule that a pending row
+must excuse something ("nothing fails under the pending row"). The DRC
+markers of both rules repeat on the power grid's strap pitches, 10.8 um in x
+and 21.6 um in y for M6.W.2, 21.6 um in x for V7.M7.EN.1, so they most
+likely come from the grid's via stacks between M5 and M8. That is not traced
+yet.
 
 The worst setup path runs inside the red divider, from stage 8 to stage 9 of
 its carry chain. The worst hold path runs from the reset control's

@@ -41,7 +41,7 @@ sign-off run.
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
 | Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
 | Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
-| DRC and LVS | clean | markers in 8 rules; 100 shorts in LVS | open |
+| DRC and LVS | clean | LVS passes; DRC markers in 2 rules, M6.W.2 (82) and V7.M7.EN.1 (12), on the power grid's strap pitches | open |
 | SLVT share | at most 25% of cells | 9.13% of 63,454 | met so far |
 | RVT share after the ECO | at least 30%, SLVT at most 25% | 76.09% RVT, 4.69% SLVT of 62,462 after the Vt-recovery ECO on run 5's database, which is not closed (63.56% and 8.83% before) | measured, not closed |
 | Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.77% on VDD, 1.95% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
@@ -91,7 +91,8 @@ Open, with their rows in `signoff/pending`:
   were placed at their loads on each side of an SRAM column; on run 5's
   placement that change brought the port registers within 26.7 ps of their
   mean at every corner, but it has not been routed;
-- DRC: see `signoff/pending` for run 6's figure;
+- DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1, at positions on the power
+  grid's strap pitches, most likely its via stacks between M5 and M8;
 - the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
   views (`make handoff`, `doc/integration.rst`) have run only on run 5's
   database, which is not closed, so their sign-off stays open;
