@@ -27,13 +27,16 @@ proc minutes {} {
 
 # Extract the block, then read the result into both corners. ASAP7 has one
 # set of extraction rules, so one extraction serves the slow and the fast
-# corner alike. The extracted network is dropped from the database once it
-# is written, so that no database written later carries it.
+# corner alike. Extraction rewrites the routed wires in the database: on run
+# 6's routed database it cut their encoded length from 6.35 to 2.89 million
+# entries, and the ECO's router then found 811,952 violations. So the routed
+# database is extracted in a session of its own (flow/eco_extract.tcl), and
+# this session extracts only after its database is written, as the stock
+# final report does.
 proc extract {spef} {
   puts "Extracting parasitics into [file tail $spef]"
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $spef
-  $::block destroyParasitics [$::block getNets]
   foreach corner {slow fast} {
     log_cmd read_spef -corner $corner $spef
   }
@@ -54,10 +57,6 @@ proc net_pins {} {
   }
   return $pins
 }
-
-# Extract the routed database
-define_process_corner -ext_model_index 0 X
-extract $::env(RESULTS_DIR)/eco_routed.spef
 
 # Read the flow constraints against the built tree, then the parasitics
 # again, because a load set after them is timed wrongly until they are
@@ -223,7 +222,12 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Write the database and its constraints before the extraction below
+log_cmd write_db $::env(DMU_BUILD_DIR)/eco.odb
+log_cmd write_sdc -no_timestamp $::env(DMU_BUILD_DIR)/eco.sdc
+
 # Report the ECO result on freshly extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract $::env(RESULTS_DIR)/eco.spef
 note "After the ECO, on extracted parasitics"
 dmu_cell_summary $summary
@@ -234,7 +238,3 @@ foreach corner {slow fast} side {max min} {
 }
 note "ECO finished after [minutes] min"
 close $summary
-
-# Write the database and its constraints
-log_cmd write_db $::env(DMU_BUILD_DIR)/eco.odb
-log_cmd write_sdc -no_timestamp $::env(DMU_BUILD_DIR)/eco.sdc
