@@ -221,6 +221,31 @@ cells, aspect 1.4000), the scan shift simulation of the final netlist and
 the four-state reset simulation. The TT leakage is 149.33 uW in the cells
 and 773.4 uW estimated for the SRAMs.
 
+The ECO stage on the routed database
+------------------------------------
+
+After sign-off the ECO stage ran on run 6's routed database on commit
+``a2c2fc0``, 12 threads. Its repair took setup at SS from -9.5 to +7.1 ps and
+hold at FF from -8.3 to +2.8 ps before routing, with 215 cells added, 191 of
+them ``HB4xp67``, and 435 nets changed:
+
+.. code-block:: text
+
+   Repair: 215 cells added, 1 resized, 0 removed, after 3.4 min
+   After repair, before routing
+   slow setup WNS      7.1 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.8 ps  TNS        0.0 ps  0 failing endpoints
+   Nets changed: 435, of which 220 still had wiring, now dropped
+
+Its detailed route then found 811,952 violations in its first iteration and
+was stopped after 20 minutes. The stage had extracted the routed database in
+its own session before the repair, and extraction rewrites the routed wires
+in the database: a separate test on the same routed database counted 6.35
+million entries of wire data before ``extract_parasitics`` and 2.89 million
+after. The stock final report writes its database before it extracts, for
+this reason. The stage now extracts in a session of its own and writes its
+database before its closing report's extraction.
+
 Trial: delay cells for hold repair
 ----------------------------------
 
