@@ -246,6 +246,28 @@ after. The stock final report writes its database before it extracts, for
 this reason. The stage now extracts in a session of its own and writes its
 database before its closing report's extraction.
 
+The Vt-recovery ECO on run 6's database
+---------------------------------------
+
+``make vt_eco`` ran on run 6's final database (commit ``a2c2fc0``). It swapped
+8,534 cells (6,011 LVT to RVT, 809 SLVT to LVT, 1,714 SLVT to RVT) in 35.1
+minutes, and then stopped with an error at its own end check, because the one
+failing setup endpoint had become 0.28 ps worse:
+
+.. code-block:: text
+
+     worse slow setup miss at u_red.u_lane.divider.stage[9].carry.remainder[8]$_DFF_P_/D: -9.81 ps, was -9.53 ps
+   Regressions against the final database: 1
+   Error: vt_eco.tcl, 466 the Vt ECO made 1 timing or electrical checks worse
+
+Each swap is checked on the paths through the cell and at its drivers, so a
+swap that changes the load on a side branch of an already failing path can
+pass its own check. The stage refused the database, as it should. The
+database it wrote before the check gives the leakage a stage that passes
+could reach: 122.14 uW in the cells at TT, against 149.33 uW before, with RVT
+at 75.8% and SLVT at 5.2% of 63,454 cells. The stage needs to recheck the
+failing endpoints after each swap.
+
 Trial: delay cells for hold repair
 ----------------------------------
 
