@@ -94,8 +94,14 @@ Open, with their rows in `signoff/pending`:
 - DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1, at positions on the power
   grid's strap pitches, most likely its via stacks between M5 and M8;
 - the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
-  views (`make handoff`, `doc/integration.rst`) have run only on run 5's
-  database, which is not closed, so their sign-off stays open;
+  views (`make handoff`, `doc/integration.rst`) have passed only on run 5's
+  database, which is not closed, so their sign-off stays open. On run 6's
+  database the Vt-recovery ECO's end check refused its result, because one
+  swap made the one failing setup path 0.28 ps worse; its per-swap check
+  does not yet recheck paths that already fail;
+- the ECO stage's first run on run 6's routed database failed, because it
+  extracted in the session that it routed in; the fixed stage is running as
+  this is written, see the run 6 record;
 - the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
 
 ## Building and testing
