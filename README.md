@@ -100,8 +100,8 @@ Open, with their rows in `signoff/pending`:
   swap made the one failing setup path 0.28 ps worse; its per-swap check
   does not yet recheck paths that already fail;
 - the ECO stage's first run on run 6's routed database failed, because it
-  extracted in the session that it routed in; the fixed stage is running as
-  this is written, see the run 6 record;
+  extracted in the session that it routed in. The stage now extracts in a
+  session of its own and has not yet completed a route;
 - the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
 
 ## Building and testing
