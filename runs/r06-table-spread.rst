@@ -246,6 +246,22 @@ after. The stock final report writes its database before it extracts, for
 this reason. The stage now extracts in a session of its own and writes its
 database before its closing report's extraction.
 
+The fixed stage ran again on commit ``2e5df6c``. Its repair, now with
+parasitics extracted apart, gave the same figures before routing (setup
++7.1 ps at SS, hold +2.8 ps at FF, 665 nets changed). Its router's first
+iteration swept the whole design again and left 1,788 violations in 56
+minutes (peak 31.4 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1788.
+   [INFO DRT-0267] cpu time = 10:12:30, elapsed time = 00:56:22, memory = 28412.03 (MB), peak = 31375.29 (MB)
+
+The session ended before the router's later iterations, so no ECO database
+exists yet. The first iteration's count is about a tenth of the route
+stage's, but its time is the route stage's, because the router rechecks
+every region, not only the changed nets'.
+
 The Vt-recovery ECO on run 6's database
 ---------------------------------------
 
