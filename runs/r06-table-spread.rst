@@ -257,7 +257,7 @@ minutes (peak 31.4 GB):
    [INFO DRT-0199]   Number of violations = 1788.
    [INFO DRT-0267] cpu time = 10:12:30, elapsed time = 00:56:22, memory = 28412.03 (MB), peak = 31375.29 (MB)
 
-The session ended before the router's later iterations, so no ECO database
+Its later iterations did not end within the session, so no ECO database
 exists yet. The first iteration's count is about a tenth of the route
 stage's, but its time is the route stage's, because the router rechecks
 every region, not only the changed nets'.
