@@ -49,7 +49,7 @@ CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_fin
   flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
 GROUTE_INPUTS := flow/route.mk flow/groute_prepare.tcl flow/groute_finish.tcl
 ROUTE_INPUTS := flow/route.mk flow/droute.mk
-ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/timing_summary.tcl flow/cts.mk flow/droute.mk flow/dmu_flow.sdc flow/dmu_func.sdc
+ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_vt.tcl flow/timing_summary.tcl flow/cts.mk flow/droute.mk flow/dmu_flow.sdc flow/dmu_func.sdc
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
   flow/timing_summary.tcl flow/dmu_func.sdc
 VT_ECO_INPUTS := flow/vt_eco.tcl flow/timing_summary.tcl flow/dmu_func.sdc flow/config_route.mk

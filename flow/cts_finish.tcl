@@ -404,12 +404,13 @@ proc dmu_split_slow_nets {corner limit} {
     if {[dmu_pin_slew $pin $scenes] <= $limit} continue
     set feeding [dmu_feeding_pin $pin]
     if {$feeding eq "" || ![string match BUF* [get_property [$feeding instance] ref_name]]} continue
-    dict set drivers [get_full_name [$feeding instance]] 1
+    set inst [sta::sta_to_db_inst [$feeding instance]]
+    dict set drivers [$inst getName] $inst
   }
   set split 0
-  foreach name [dict keys $drivers] {
+  dict for {name inst} $drivers {
     if {$name ni $::dmu_trunk_names} {
-      incr split [dmu_split_net [[ord::get_db_block] findInst $name]]
+      incr split [dmu_split_net $inst]
     }
   }
   puts "Split $split of [dict size $drivers] clock nets with a register clock slew over $limit ps at $corner"

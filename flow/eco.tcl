@@ -58,19 +58,65 @@ proc net_pins {} {
   return $pins
 }
 
-# Read the flow constraints against the built tree, then the parasitics
-# again, because a load set after them is timed wrongly until they are
+# Read the parasitics, then the flow constraints against the built tree,
+# then the parasitics again. The port budgets count from the registers'
+# mean clock arrival as timed when the constraints are read, so the
+# parasitics come first, and a load set by the constraints is timed wrongly
+# until they are read again.
+proc read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+  }
+}
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_parasitics
 log_cmd read_sdc $::env(DMU_FLOW_DIR)/dmu_flow.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
-}
+read_parasitics
 
 # Report the routed database
 note "Routed database, on extracted parasitics"
 dmu_cell_summary $summary
 dmu_timing_summary $summary
+
+# Repair by Vt swaps first. A twin of the same footprint needs no new
+# wiring, so where the swaps close timing the route stage's wiring stands.
+source [file join $::env(DMU_FLOW_DIR) eco_vt.tcl]
+set margins {3.0 2.0}
+set vt_swaps [dmu_vt_repair max $margins 3]
+incr vt_swaps [dmu_vt_repair min $margins 3]
+note [format "Vt swaps: %d, after %s min" $vt_swaps [minutes]]
+note "After the Vt swaps"
+dmu_timing_summary $summary
+set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set ::dmu_vt_only [expr {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0}]
+note [format "Worst setup %.2f ps, worst hold %.2f ps, %d slew, load or fanout misses" $setup_worst \
+  $hold_worst $electrical]
+
+# Write the database with the route stage's wiring and markers when the
+# swaps closed timing
+if {$::dmu_vt_only} {
+  note "The Vt swaps closed timing, so the route stage's wiring stands"
+  log_cmd write_db $::env(DMU_BUILD_DIR)/eco.odb
+  log_cmd write_sdc -no_timestamp $::env(DMU_BUILD_DIR)/eco.sdc
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/eco_drc.rpt
+  define_process_corner -ext_model_index 0 X
+  extract $::env(RESULTS_DIR)/eco.spef
+  note "After the ECO, on extracted parasitics"
+  dmu_cell_summary $summary
+  dmu_timing_summary $summary
+  foreach corner {slow fast} side {max min} {
+    report_checks -scenes $corner -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
+      -digits 1 > $::env(REPORTS_DIR)/eco_worst_$side.rpt
+  }
+  note "ECO finished after [minutes] min"
+  close $summary
+  exit
+}
 
 # Remove the fillers and record the cells and the pins of every net
 log_cmd remove_fillers

@@ -1,0 +1,167 @@
+# Timing repair by Vt swaps
+
+# Flavors from the slowest to the fastest
+set ::dmu_flavors {R L SL}
+
+# Return the twin of a master one flavor slower or faster, or "" where none
+# has the same footprint and pin shapes. A swap to it needs no new wiring.
+set ::dmu_vt_twins {}
+proc dmu_vt_twin {name step} {
+  set key $name,$step
+  if {[dict exists $::dmu_vt_twins $key]} {
+    return [dict get $::dmu_vt_twins $key]
+  }
+  set twin ""
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor]} {
+    set index [expr {[lsearch $::dmu_flavors $flavor] + $step}]
+    if {$index >= 0 && $index < [llength $::dmu_flavors]} {
+      set candidate $stem[lindex $::dmu_flavors $index]
+      set db [ord::get_db]
+      set master [$db findMaster $name]
+      set other [$db findMaster $candidate]
+      if {$other ne "NULL" && [llength [get_lib_cells -quiet */$candidate]] >= 2 \
+        && [dmu_vt_shapes $master] eq [dmu_vt_shapes $other]} {
+        set twin $candidate
+      }
+    }
+  }
+  dict set ::dmu_vt_twins $key $twin
+  return $twin
+}
+
+# Return a master's size and pin shapes as text
+proc dmu_vt_shapes {master} {
+  set terms {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [expr {[$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName]}]
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend terms [list [$mterm getName] [lsort $boxes]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort -index 0 $terms]]
+}
+
+# Return the worst slack of a check over an instance's pins and the pins
+# that drive its inputs, at every corner
+proc dmu_vt_slack {inst side} {
+  set pins [get_pins -of_objects $inst]
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+  }
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Return the instances on a path's data part that may change flavor: no
+# clock cell, SRAM, tie or filler, and nothing on a clock net
+proc dmu_vt_path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[sta::is_clock $pin]} continue
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set name [get_full_name $inst]
+    if {[dict exists $cells $name]} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || [$db_inst isFixed]} continue
+    set master [[$db_inst getMaster] getName]
+    if {[string match ICG* $master] || [string match *TIE* $master] || [string match fakeram* $master]} continue
+    set clock 0
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    dict set cells $name $inst
+  }
+  return $cells
+}
+
+# Return the failing paths of one check at a corner, one per endpoint
+proc dmu_vt_failing {scene side margin count} {
+  return [find_timing_paths -scenes $scene -path_delay $side -group_path_count $count \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+}
+
+# Swap cells on the paths that miss one check by a margin. Setup misses
+# take faster twins, while hold on every cell stays at or above the lesser
+# of its slack before and the hold margin. Hold misses take slower twins,
+# while setup stays at or above the lesser of its slack before and the
+# setup margin. Cells with the most room on the other check go first.
+# Return the number of swaps.
+proc dmu_vt_repair {side margins rounds} {
+  lassign $margins setup_margin hold_margin
+  if {$side eq "max"} {
+    set step 1
+    set scenes {slow}
+    set guard_side min
+    set margin $setup_margin
+    set guard_margin $hold_margin
+  } else {
+    set step -1
+    set scenes {fast slow}
+    set guard_side max
+    set margin $hold_margin
+    set guard_margin $setup_margin
+  }
+  set swaps 0
+  set refused {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set changed 0
+    set seen 0
+    foreach scene $scenes {
+      foreach path [dmu_vt_failing $scene $side $margin 200] {
+        incr seen
+        set pin [get_property $path endpoint]
+
+        # Order the cells by their room on the other check
+        set candidates {}
+        dict for {name inst} [dmu_vt_path_cells $path] {
+          if {[dict exists $refused $name]} continue
+          set master [get_property $inst ref_name]
+          set twin [dmu_vt_twin $master $step]
+          if {$twin eq ""} continue
+          lappend candidates [list $name $inst $master $twin [dmu_vt_slack $inst $guard_side]]
+        }
+        foreach candidate [lsort -real -decreasing -index 4 $candidates] {
+          lassign $candidate name inst master twin room
+          set before [get_property $pin slack_$side]
+          if {$before >= $margin} break
+          if {$room < $guard_margin} {
+            dict set refused $name 1
+            continue
+          }
+          replace_cell $inst $twin
+          if {[dmu_vt_slack $inst $guard_side] < min($room, $guard_margin) \
+            || [get_property $pin slack_$side] <= $before} {
+            replace_cell $inst $master
+            dict set refused $name 1
+            continue
+          }
+          incr swaps
+          incr changed
+        }
+      }
+    }
+    puts [format "Vt repair of %s, round %d: %d paths under the margin, %d swaps" \
+      [expr {$side eq "max" ? "setup" : "hold"}] $round $seen $changed]
+    if {!$changed} break
+  }
+  return $swaps
+}
