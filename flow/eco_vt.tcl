@@ -126,13 +126,19 @@ proc dmu_vt_repair {side margins rounds} {
     set changed 0
     set seen 0
     foreach scene $scenes {
+
+      # Read the paths before any swap, since a swap frees them
+      set failing {}
       foreach path [dmu_vt_failing $scene $side $margin 200] {
+        lappend failing [list [get_property $path endpoint] [dmu_vt_path_cells $path]]
+      }
+      foreach entry $failing {
         incr seen
-        set pin [get_property $path endpoint]
+        lassign $entry pin cells
 
         # Order the cells by their room on the other check
         set candidates {}
-        dict for {name inst} [dmu_vt_path_cells $path] {
+        dict for {name inst} $cells {
           if {[dict exists $refused $name]} continue
           set master [get_property $inst ref_name]
           set twin [dmu_vt_twin $master $step]
