@@ -434,7 +434,13 @@ columns.
 Signals use M1 to M7. The supply mesh is on M8 and M9, with the block's supply
 pins on M9, joined to the M1 and M2 rails by M5 and M6 straps at a 10.8 um
 pitch, twice the platform's, since the static drop at 5.4 um was less than
-half the 3% budget.
+half the 3% budget. M7 straps 0.544 um wide at the mesh's 21.6 um pitch
+carry the M6 straps up to M8. Up to run 6 the M5 straps were joined to M8
+by stacked vias, whose M6 and M7 landings were as tall as an M8 strap is
+wide. The rule deck allows M6 at most 640 nm tall and wants V7 enclosed by
+M7 on two opposite sides, and run 6's GDS had 82 and 12 markers of those
+two rules at the stacks. With the M7 straps the M6 landings are 288 nm tall
+and the V7 cuts sit 22 nm inside the M7 strap's edges.
 
 Clocks, scan and Vt
 -------------------

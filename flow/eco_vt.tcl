@@ -46,10 +46,14 @@ proc dmu_vt_shapes {master} {
 }
 
 # Return the worst slack of a check over an instance's pins and the pins
-# that drive its inputs, at every corner
+# that drive its inputs, at every corner. Clock pins are left out, because
+# a tree buffer's slack is that of every register it clocks.
 proc dmu_vt_slack {inst side} {
-  set pins [get_pins -of_objects $inst]
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[sta::is_clock $pin]} continue
+    lappend pins $pin
+    if {[get_property $pin direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
