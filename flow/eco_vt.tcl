@@ -70,7 +70,7 @@ proc dmu_vt_slack {inst side} {
 }
 
 # Return the instances on a path's data part that may change flavor: no
-# clock cell, SRAM, tie or filler, and nothing on a clock net
+# clock gate, SRAM, tie or filler, and nothing that drives a clock net
 proc dmu_vt_path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -87,7 +87,7 @@ proc dmu_vt_path_cells {path} {
     set clock 0
     foreach iterm [$db_inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         set clock 1
       }
     }
