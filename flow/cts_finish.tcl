@@ -417,36 +417,6 @@ proc dmu_split_slow_nets {corner limit} {
   return $split
 }
 
-# Split the driver's net of every tree buffer whose input slew is over a
-# limit at a corner. Placing the leaf-driving buffers at their loads put some
-# of them at the end of long upper-level wires: on run 5's placement one
-# input read 141.5 ps at TT, 54 um from its driver.
-proc dmu_split_slow_inputs {corner limit} {
-  set keys(-scenes) $corner
-  set scenes [sta::parse_scenes_or_all keys]
-  set block [ord::get_db_block]
-  set drivers {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
-    set pin [sta::find_pin [$inst getName]/A]
-    if {[dmu_pin_slew $pin $scenes] <= $limit} continue
-    set driver [$input getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set parent [$driver getInst]
-    if {[string match BUF* [[$parent getMaster] getName]] && [$parent getName] ni $::dmu_trunk_names} {
-      dict set drivers [$parent getName] $parent
-    }
-  }
-  set split 0
-  foreach parent [dict values $drivers] {
-    incr split [dmu_split_net $parent]
-  }
-  puts "Split $split of [dict size $drivers] clock nets with a tree buffer input slew over $limit ps at $corner"
-  return $split
-}
-
 # No clock-net buffering after the tree: in run 2, repair_clock_nets
 # -max_wire_length 40 added up to 145 ps to single branches and spread the
 # register arrivals over 212.5 ps. The table registers are now placed in
@@ -563,10 +533,6 @@ if {[dmu_split_slow_nets typical 40]} {
   detailed_placement
 }
 estimate_parasitics -placement
-if {[dmu_split_slow_inputs typical 60]} {
-  detailed_placement
-}
-estimate_parasitics -placement
 
 # Balance each clock gate's registers against the registers behind no gate,
 # within 12 ps. Each offset is the mean of the three corners' offsets, each
@@ -614,8 +580,6 @@ puts "$::dmu_balance_count buffers added to balance the tree"
 
 # Split again any net that balancing left with a slow clock edge
 dmu_split_slow_nets typical 40
-estimate_parasitics -placement
-dmu_split_slow_inputs typical 60
 
 # Hang each SRAM clock pin on a buffer of its own, fed from the net above
 # the nearest leaf of the register tree. Its 25 fF pin on a shared leaf
