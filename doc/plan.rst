@@ -660,6 +660,30 @@ Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 SLVT is at most 25% of the cells. The leakage-recovery ECO swaps cells on the
 routed database to reach RVT at least 30% with SLVT still at most 25%.
 
+Timing ECO
+~~~~~~~~~~
+
+The ECO stage (``make eco``) repairs what the routed database still misses,
+on parasitics extracted from it in a session of its own. It reads the
+parasitics before the constraints, so that the port budgets count from the
+routed clock arrival, and again after them.
+
+It first swaps cells on each failing path to a twin of the same footprint,
+which needs no new wiring. A setup miss takes faster twins, RVT to LVT and
+LVT to SLVT, and a hold miss slower ones, registers included. A swap stands
+only if it improves its endpoint and keeps the other check, through the cell
+and the cells that drive it, at its margin or no worse than before. Cells
+with the most room on the other check go first. The margins are 3 ps for
+setup at SS and 2 ps for hold at SS and FF. Tree buffers, clock gates, SRAMs
+and tie cells keep their masters.
+
+Where the swaps close setup and hold, the route stage's wiring and markers
+stand and the stage writes its database. Otherwise it goes on to repair
+slew, setup and hold with new and resized cells, legalizes only those, drops
+the wiring of the nets whose pins changed, and routes again. On run 6's
+routed database that router swept the whole design in every iteration, about
+an hour each, which is why the swaps come first.
+
 Vt recovery
 ~~~~~~~~~~~
 
