@@ -65,16 +65,12 @@ proc dmu_pin_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Put delay buffers in front of pins on one net. The last buffer drives
-# the pins, so it is the stronger lift cell where it drives more than four
-# registers: in run 5, three delay buffers in front of 18 port registers
-# left them at 58 ps of clock slew at TT.
+# Put delay buffers in front of pins on one net
 proc dmu_delay_pins {pins count} {
   set location [dmu_pin_location [lindex $pins 0]]
   for {set i 0} {$i < $count} {incr i} {
-    set cell [expr {$i == $count - 1 && [llength $pins] > 4 ? $::dmu_lift_cell : $::dmu_delay_cell}]
     incr ::dmu_balance_count
-    insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
+    insert_buffer -load_pins $pins -buffer_cell $::dmu_delay_cell -location $location \
       -buffer_name clkbuf_delay_$::dmu_balance_count -net_name clknet_delay_$::dmu_balance_count
   }
 }
@@ -282,105 +278,25 @@ proc dmu_lift_pins {pins} {
   return 1
 }
 
-# Return the load pins of a database net
-proc dmu_net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Return a database pin's location in um
-proc dmu_iterm_location {iterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] found x y
-  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Return the mean location in um of some database pins
-proc dmu_iterm_centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [dmu_iterm_location $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-# Place an instance with its origin at a location in um
-proc dmu_place {inst location} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign $location x y
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-}
-
-# Return the side of the SRAM columns that an x location in um lies on,
-# counted from 0 west of the red column to 3 east of the blue one
-proc dmu_side {x} {
-  set side 0
-  foreach middle $::dmu_column_middles {
-    if {$x > $middle} {
-      incr side
-    }
-  }
-  return $side
-}
-
-# Give each side of the SRAM columns that a buffer's loads lie on a buffer
-# of its own at the middle of those loads. The buffer keeps the side with
-# the most loads, and copies fed from its input net take the others.
-# Return the number of copies.
-proc dmu_place_by_side {inst} {
-  set groups {}
-  foreach iterm [dmu_net_loads [[$inst findITerm Y] getNet]] {
-    dict lappend groups [dmu_side [lindex [dmu_iterm_location $iterm] 0]] $iterm
-  }
-  set keep ""
-  dict for {side iterms} $groups {
-    if {$keep eq "" || [llength $iterms] > [llength [dict get $groups $keep]]} {
-      set keep $side
-    }
-  }
-  set input [[$inst findITerm A] getNet]
-  set cell [[$inst getMaster] getName]
-  dict for {side iterms} $groups {
-    if {$side eq $keep} {
-      dmu_place $inst [dmu_iterm_centroid $iterms]
-    } else {
-      incr ::dmu_balance_count
-      dmu_add_buffer side_$::dmu_balance_count $cell $input [dmu_iterm_centroid $iterms] $iterms
-    }
-  }
-  return [expr {[dict size $groups] - 1}]
-}
-
-# Split a buffer's net in two along its longer extent. The far half of the
-# loads moves to a copy of the buffer, fed from the same net, and each
-# buffer is placed at the middle of its own loads. All loads are taken,
-# leaf buffers and the tree builder's dummy loads included, because a
-# leaf-driving net often carries a few registers beside its leaf buffers.
-proc dmu_split_net {inst} {
-  set loads [dmu_net_loads [[$inst findITerm Y] getNet]]
-  if {[llength $loads] < 2} {
+# Split a leaf net whose far registers see a slow clock edge: the half of
+# its registers away from the leaf buffer move to a copy of that buffer,
+# fed from the same net
+proc dmu_split_leaf {pins} {
+  set leaf [dmu_feeding_pin [lindex $pins 0]]
+  if {$leaf eq "" || ![string match BUF* [get_property [$leaf instance] ref_name]] || [llength $pins] < 4} {
     return 0
   }
-  set xs [lmap iterm $loads {lindex [dmu_iterm_location $iterm] 0}]
-  set ys [lmap iterm $loads {lindex [dmu_iterm_location $iterm] 1}]
+  set xs [lmap pin $pins {lindex [dmu_pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [dmu_pin_location $pin] 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [dmu_iterm_location $iterm] $axis]}]]
+  set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [dmu_pin_location $pin] $axis]}]]
   set half [expr {[llength $sorted] / 2}]
   set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
   set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
-  set position [expr {[lindex [$inst getLocation] $axis] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {abs([lindex [dmu_iterm_centroid $low] $axis] - $position) < \
-    abs([lindex [dmu_iterm_centroid $high] $axis] - $position)} {
+  set leaf_position [lindex [dmu_pin_location $leaf] $axis]
+  set low_distance [expr {abs([lindex [dmu_centroid $low] $axis] - $leaf_position)}]
+  if {$low_distance < abs([lindex [dmu_centroid $high] $axis] - $leaf_position)} {
     set near $low
     set far $high
   } else {
@@ -388,32 +304,40 @@ proc dmu_split_net {inst} {
     set far $low
   }
   incr ::dmu_balance_count
-  dmu_add_buffer split_$::dmu_balance_count [[$inst getMaster] getName] [[$inst findITerm A] getNet] \
-    [dmu_iterm_centroid $far] $far
-  dmu_place $inst [dmu_iterm_centroid $near]
+  dmu_add_buffer split_$::dmu_balance_count [get_property [$leaf instance] ref_name] \
+    [sta::sta_to_db_net [$leaf net]] [dmu_centroid $far] [lmap pin $far {sta::sta_to_db_pin $pin}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [dmu_centroid $near] x y
+  [sta::sta_to_db_inst [$leaf instance]] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   return 1
 }
 
-# Split the driver's net of every register clock pin whose slew is over a
-# limit at a corner. Clock gates and trunk buffers are left as they are.
-proc dmu_split_slow_nets {corner limit} {
+# Split every leaf net with a register clock slew over a limit at a corner
+proc dmu_split_slow_leaves {corner limit} {
   set keys(-scenes) $corner
   set scenes [sta::parse_scenes_or_all keys]
-  set drivers {}
+  set nets {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {[dmu_pin_slew $pin $scenes] <= $limit} continue
-    set feeding [dmu_feeding_pin $pin]
-    if {$feeding eq "" || ![string match BUF* [get_property [$feeding instance] ref_name]]} continue
-    set inst [sta::sta_to_db_inst [$feeding instance]]
-    dict set drivers [$inst getName] $inst
-  }
-  set split 0
-  dict for {name inst} $drivers {
-    if {$name ni $::dmu_trunk_names} {
-      incr split [dmu_split_net $inst]
+    if {[dmu_pin_slew $pin $scenes] > $limit} {
+      dict set nets [$pin net] 1
     }
   }
-  puts "Split $split of [dict size $drivers] clock nets with a register clock slew over $limit ps at $corner"
+  set split 0
+  foreach net [dict keys $nets] {
+    set pins {}
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {![$pin is_top_level_port] && [$pin is_load] && [sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+    $iterator finish
+    if {[dmu_is_leaf_net [lindex $pins 0]]} {
+      incr split [dmu_split_leaf $pins]
+    }
+  }
+  puts "Split $split of [dict size $nets] leaf nets with a clock slew over $limit ps at $corner"
   return $split
 }
 
@@ -472,73 +396,19 @@ set summary [open $::env(DMU_BUILD_DIR)/cts_report.txt w]
 puts $summary "After the tree builder"
 dmu_clock_summary $summary $crossing
 
-# Collect the leaf-driving buffers, those whose loads include a leaf
-# buffer of the register tree or of a gated tree. The trunk stays where it
-# was placed above.
+# Split leaf nets whose far registers see a slow clock edge. Sign-off holds
+# the clock slew to 60 ps at TT, and routing raised the worst one from 53 to
+# 96 ps in run 4, so leaves are kept to 40 ps here.
 set ::dmu_balance_count 0
 set ::dmu_advanced {}
 set ::dmu_trunk_names [lmap inst $trunk {$inst getName}]
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set leaf 1
-  foreach iterm [dmu_net_loads $net] {
-    set cell [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $cell] || [string match ICG* $cell] || [string match $::dmu_sram_master $cell]} {
-      set leaf 0
-      break
-    }
-  }
-  if {!$leaf} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set parent [$driver getInst]
-  if {[string match BUF* [[$parent getMaster] getName]] && [$parent getName] ni $::dmu_trunk_names} {
-    dict set leaf_drivers [$parent getName] $parent
-  }
-}
-
-# Place each leaf-driving buffer at the middle of its loads, with one copy
-# for each further side of an SRAM column that its loads lie on. The tree
-# builder keeps these buffers off the columns and their pin edges, so in
-# run 5 one in the blue column's corridor drove nine leaf buffers 45 um
-# away across the column, at 143 ps of clock slew at TT.
-set ::dmu_column_middles {}
-foreach color $::dmu_colors {
-  lappend ::dmu_column_middles [expr {([dict get $layout column $color] + [dict get $layout column_width] / 2.0) / $dbu}]
-}
-set moved 0
-set copies 0
-foreach inst [dict values $leaf_drivers] {
-  lassign [$inst getLocation] x0 y0
-  incr copies [dmu_place_by_side $inst]
-  lassign [$inst getLocation] x1 y1
-  if {abs($x1 - $x0) + abs($y1 - $y0) > 20 * $dbu} {
-    incr moved
-  }
-}
-puts "Placed [dict size $leaf_drivers] leaf-driving buffers at their loads, $moved of them over 20 um away,\
- with $copies copies for loads beyond an SRAM column"
-detailed_placement
-estimate_parasitics -placement
-puts $summary "After placing the leaf-driving buffers"
-dmu_clock_summary $summary $crossing
-
-# Split the nets that drive registers at a slow clock edge. Sign-off holds
-# the clock slew to 60 ps at TT, and routing raised the worst one from 53 to
-# 96 ps in run 4, so register clock pins are kept to 40 ps here.
-if {[dmu_split_slow_nets typical 40]} {
-  detailed_placement
-}
+dmu_split_slow_leaves typical 40
 estimate_parasitics -placement
 
 # Balance each clock gate's registers against the registers behind no gate,
 # within 12 ps. Each offset is the mean of the three corners' offsets, each
 # scaled to SS, so that no corner is left far out.
 set ::dmu_delay_cell BUFx2_ASAP7_75t_SL
-set ::dmu_lift_cell BUFx4f_ASAP7_75t_SL
 set ::dmu_delay_step 10.0
 set ::dmu_reach 60.0
 for {set round 1} {$round <= 3} {incr round} {
@@ -568,6 +438,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # Balance the port registers within 15 ps of their mean, leaving room under
 # sign-off's 42.1 ps for routing. Late ones are lifted onto a buffer of their
 # own, fed from within 80 um.
+set ::dmu_lift_cell BUFx4f_ASAP7_75t_SL
 set ::dmu_reach 80.0
 set ports [dict keys [dmu_arrivals clk [dmu_port_registers]]]
 for {set round 1} {$round <= 3} {incr round} {
@@ -577,9 +448,6 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 puts "$::dmu_balance_count buffers added to balance the tree"
-
-# Split again any net that balancing left with a slow clock edge
-dmu_split_slow_nets typical 40
 
 # Hang each SRAM clock pin on a buffer of its own, fed from the net above
 # the nearest leaf of the register tree. Its 25 fF pin on a shared leaf
