@@ -679,10 +679,17 @@ there. The ECO extracts nothing itself, because ``extract_parasitics`` drops
 the router's patches from the wires, and a database written after it would
 no longer carry the final wiring.
 
-Every possible swap is ranked by its gain in TT leakage, taken as the mean of
-the cell's Liberty leakage states, and the swaps are tried largest gain first.
-After each swap the timing is updated incrementally, and the swap is undone
-unless all of these hold:
+Cells in the fan-in cone of an endpoint that already fails, in setup or hold
+at any corner, keep their masters, and so does every cell with a pin on one of
+that cone's nets. A swap there can raise the slew at a side input of the
+failing path, which OpenSTA carries on through the gate's output, or change
+the load on one of its nets, while the swapped cell's own slack stays well
+above the margin. The per-swap checks below would not see it.
+
+Every other possible swap is ranked by its gain in TT leakage, taken as the
+mean of the cell's Liberty leakage states, and the swaps are tried largest
+gain first. After each swap the timing is updated incrementally, and the swap
+is undone unless all of these hold:
 
 - Setup slack through the cell is at least 10 ps at every corner.
 - Setup slack at the cells that drive its inputs is at least 10 ps, or no
@@ -697,6 +704,14 @@ in the ranking. The 10 ps margin is twice the flow's repair margin. Swaps
 bring many paths down to the margin, and the margin keeps them clear of the
 small differences between this timing and sign-off's, which times each
 corner in a session of its own.
+
+Once every swap has been tried, the script times the whole design again from
+scratch and compares it with the final database. Where an endpoint fails that
+passed, or fails by more than it did, or a pin newly breaks a slew,
+capacitance or fanout limit, or a slew over 300 ps grew, every kept swap in
+that pin's fan-in cone and on the cone's nets is undone. This repeats until
+nothing is worse, so a swap that moves a passing path below zero on a closed
+database is taken back as well.
 
 At the end the script compares every failing endpoint at each corner with the
 final database. It stops with an error if an endpoint fails that passed

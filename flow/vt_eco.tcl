@@ -51,6 +51,7 @@ foreach corner {slow typical fast} {
 
 # Return {worst total count endpoints} of one corner and check, with each
 # failing endpoint's slack in ps
+set endpoint_pins {}
 proc timing_state {corner side} {
   set endpoints {}
   set worst 0.0
@@ -59,6 +60,7 @@ proc timing_state {corner side} {
     -endpoint_path_count 1 -slack_max 0] {
     set slack [get_property $path slack]
     set name [get_full_name [$path pin]]
+    dict set ::endpoint_pins $name [$path pin]
     if {[dict exists $endpoints $name]} {
       set slack [expr {min($slack, [dict get $endpoints $name])}]
     }
@@ -99,10 +101,24 @@ proc electrical_report {file} {
   return $count
 }
 
+# Return {pin count} of the violators in a written electrical report
+proc electrical_pins {file} {
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string match *VIOLATED* $line] && [regexp {^\s*(\S+)} $line -> name]} {
+      dict incr pins $name
+    }
+  }
+  close $channel
+  return $pins
+}
+
 note "Final database, on the final stage's extracted parasitics, at [minutes] min"
 dmu_cell_summary $summary
 set timing_before [timing_report]
 set electrical_before [electrical_report $::env(REPORTS_DIR)/vt_eco_electrical_before.rpt]
+set electrical_pins_before [electrical_pins $::env(REPORTS_DIR)/vt_eco_electrical_before.rpt]
 note "Slew, capacitance and fanout violators: $electrical_before"
 
 # Mean leakage of each cell at TT over its Liberty states. It ranks the
@@ -179,6 +195,41 @@ proc twin {name flavor reason_name} {
   return $twin
 }
 
+# Return the names of the cells whose masters can move a pin's timing: the
+# pin's fan-in cone and every cell with a pin on one of the cone's nets. A
+# swap outside this set leaves the pin's arrival, slew and load as they are.
+proc timing_neighbours {pin} {
+  set cells {}
+  foreach member [concat [list $pin] [get_fanin -to $pin -flat]] {
+    if {![$member is_top_level_port]} {
+      dict set cells [get_full_name [$member instance]] 1
+    }
+    set net [get_nets -quiet -of_objects $member]
+    if {$net eq ""} continue
+    foreach other [get_pins -quiet -of_objects $net] {
+      dict set cells [get_full_name [$other instance]] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Fence the failing endpoints. A swap on a side input of a failing path, or
+# on a load of one of its nets, changes the slew or load that the path sees
+# without moving the swapped cell's own slack, so the per-swap checks miss it.
+set fenced {}
+set failing {}
+dict for {key state} $timing_before {
+  foreach name [dict keys [lindex $state 3]] {
+    dict set failing $name 1
+  }
+}
+foreach name [dict keys $failing] {
+  foreach cell [timing_neighbours [dict get $endpoint_pins $name]] {
+    dict set fenced $cell 1
+  }
+}
+note "Failing endpoints at any corner: [dict size $failing], cells in their fan-in or on their nets: [dict size $fenced]"
+
 # Collect the candidates. The clock network (buffers, gates, registers and
 # anything else on a clock net), SRAMs, taps, fillers, decaps, tie cells and
 # cells held by dont_touch keep their masters.
@@ -218,6 +269,10 @@ foreach inst [get_cells *] {
   }
   if {$clocked} {
     dict incr kept "clock network"
+    continue
+  }
+  if {[dict exists $fenced [get_full_name $inst]]} {
+    dict incr kept "fan-in or load of a failing endpoint"
     continue
   }
   set targets [expr {$flavor eq "SL" ? {R L} : {R}}]
@@ -313,7 +368,6 @@ set swapped {}
 set count {}
 set gained 0.0
 set tried 0
-set swaps_file [open $build/vt_eco_swaps.txt w]
 note "Swapping at [minutes] min"
 foreach move $moves {
   lassign $move gain inst from to
@@ -373,10 +427,88 @@ foreach move $moves {
     dict incr count $reason
     continue
   }
-  dict set swapped $inst_name $to
+  dict set swapped $inst_name [list $inst $from $to $gain]
   dict incr count "swapped $from to $to"
   set gained [expr {$gained + $gain}]
-  puts $swaps_file "$inst_name $from $to [format %.1f $gain]"
+}
+
+# Return the names of the failing endpoints of one state that are new or
+# worse than in another
+proc worse_endpoints {before after} {
+  set names {}
+  dict for {key state} $after {
+    set old [lindex [dict get $before $key] 3]
+    dict for {name slack} [lindex $state 3] {
+      if {![dict exists $old $name] || $slack < [dict get $old $name] - 0.001} {
+        dict set names $name 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Recheck the whole design on a full timing update, since a swap can reach
+# an endpoint that no per-swap check looks at. Undo every swap that can move
+# an endpoint that newly fails or got worse, or a pin whose slew,
+# capacitance or fanout newly violates or whose slew over the bound grew,
+# and repeat until none is left.
+note "Rechecking at [minutes] min"
+set round 0
+while {1} {
+  sta::delays_invalid
+  set timing_now {}
+  foreach corner {slow typical fast} {
+    foreach side {max min} {
+      dict set timing_now $corner,$side [timing_state $corner $side]
+    }
+  }
+  set pins {}
+  foreach name [worse_endpoints $timing_before $timing_now] {
+    lappend pins [dict get $endpoint_pins $name]
+  }
+  set report $::env(REPORTS_DIR)/vt_eco_electrical_recheck.rpt
+  electrical_report $report
+  dict for {name number} [electrical_pins $report] {
+    if {![dict exists $electrical_pins_before $name] || $number > [dict get $electrical_pins_before $name]} {
+      set pin [sta::find_pin $name]
+      lappend pins [expr {$pin eq "NULL" ? [sta::get_port_pin [get_ports $name]] : $pin}]
+    }
+  }
+  foreach pin $near_limit slew $near_limit_before {
+    if {[dmu_pin_slew $pin $slow_scene] > $slew} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    note "Recheck round [expr {$round + 1}]: nothing worse than on the final database"
+    break
+  }
+  incr round
+  foreach pin [lrange $pins 0 9] {
+    note "  worse at [get_full_name $pin]"
+  }
+  set undone 0
+  foreach pin $pins {
+    foreach name [timing_neighbours $pin] {
+      if {![dict exists $swapped $name]} continue
+      lassign [dict get $swapped $name] inst from to gain
+      replace_cell $inst $from
+      dict unset swapped $name
+      dict incr count "swapped $from to $to" -1
+      dict incr count "undone by the recheck"
+      set gained [expr {$gained - $gain}]
+      incr undone
+    }
+  }
+  note "Recheck round $round: [llength $pins] endpoints or pins worse, $undone swaps undone"
+  if {!$undone} break
+}
+
+# Write the kept swaps
+set swaps_file [open $build/vt_eco_swaps.txt w]
+dict for {name swap} $swapped {
+  lassign $swap inst from to gain
+  puts $swaps_file "$name $from $to [format %.1f $gain]"
 }
 close $swaps_file
 
