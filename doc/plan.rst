@@ -654,6 +654,34 @@ Setup WNS at SS                 -58.9 ps, 29         -32.2 ps, 9 endpoints
 Hold WNS at FF                  -8.6 ps, 6 endpoints -25.7 ps, 9 endpoints
 =============================== ==================== ===========================
 
+Run 8 placed the design again with the M7 straps described under Floorplan,
+and its tree stage was tried four ways on that placement, on 4 to 8 threads.
+The figures are on placement parasitics after balancing, before repair:
+
+=============================== ============== ============== ================
+Tree stage                      Port registers Register       Worst register
+                                from their     spread at SS   clock slew at TT
+                                mean at SS
+=============================== ============== ============== ================
+Leaf-driving buffers at their   94.7 ps        207.0 ps       39.7 ps
+loads, every-load split,
+stronger last delay buffer
+Builder's places, every-load    96.2 ps        194.6 ps       39.7 ps
+split, stronger last delay
+buffer
+Run 6's stage: builder's        38.5 ps        100.4 ps       76.5 ps
+places, split of leaf nets
+only, BUFx2 delay buffers
+Run 6's stage with the stronger 96.4 ps        194.6 ps       50.5 ps
+last delay buffer
+=============================== ============== ============== ================
+
+In every trial with the stronger last delay buffer, the latest port
+registers arrive at 498 to 503 ps at SS, against a mean near 405 ps, so that
+change is the likely cause, though the mechanism is not traced. The flow is
+back at run 6's tree stage. Its slow clock edge is at the sense exit
+registers behind chains of BUFx2 delay buffers.
+
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
 
