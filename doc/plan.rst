@@ -664,8 +664,9 @@ Tree stage                      Port registers Register       Worst register
                                 mean at SS
 =============================== ============== ============== ================
 Leaf-driving buffers at their   94.7 ps        207.0 ps       39.7 ps
-loads, every-load split,
-stronger last delay buffer
+loads, every-load split, split
+at slow buffer inputs, stronger
+last delay buffer
 Builder's places, every-load    96.2 ps        194.6 ps       39.7 ps
 split, stronger last delay
 buffer
