@@ -449,6 +449,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "$::dmu_balance_count buffers added to balance the tree"
 
+# Split again the leaf nets that balancing left with a slow clock edge. A
+# BUFx2 delay buffer in front of a port register net drove the sense exit
+# registers at 76.5 ps of clock slew at TT on run 8's placement.
+if {[dmu_split_slow_leaves typical 40]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Hang each SRAM clock pin on a buffer of its own, fed from the net above
 # the nearest leaf of the register tree. Its 25 fF pin on a shared leaf
 # broke the clock slew limit, and this keeps the SRAM at the registers'
