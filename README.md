@@ -15,17 +15,21 @@ changes since the freeze that reports called for (the plan, "RTL freeze").
 Run 6 went from run 5's synthesized netlist through placement, the planned
 clock tree and a detailed route that ran to its own end with no violation
 left, to a final database and GDS, and the whole sign-off ran on it in both
-modes at every corner. Routing, LVS and electrical now pass. Setup misses by
-9.5 ps at one endpoint and hold by 8.3 ps at FF, and the port-register skew
-and the clock slew at four pins are over their limits. No ECO has run on the
-routed database yet. The Vt-recovery ECO and the hand-off views were built
-and checked on run 5's database, which is not closed. The run records in
-`runs/` give the causes and the next changes.
+modes at every corner. Routing, LVS and electrical pass. The ECO stage then
+closed setup and hold on the routed database by 53 Vt swaps, with no wire
+changed, and the whole sign-off ran again: timing now passes at every corner
+in both modes. Open are the port-register skew and the clock slew at four
+pins, DRC markers in two rules at the power grid's stacked vias, which the
+flow's grid now avoids but no routed run has yet, and the sign-off record.
+The Vt-recovery ECO and the hand-off views were built and checked on run 5's
+database, which is not closed. The run records in `runs/` give the causes and
+the next changes.
 
 ## Targets
 
-Figures come from run 6's final database and whole sign-off run (RTL at
-commit `633c6ab`, flow at commit `dc02873`) unless noted. The bench figures
+Figures come from run 6's final database after its ECO and the whole
+sign-off run on it (RTL at commit `633c6ab`, flow at commit `dc02873` up to
+the route, ECO stage at commit `5261729`, `runs/r06-eco.rst`) unless noted. The bench figures
 come from `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
 on commit `633c6ab`, and the same checks passed again in run 6's whole
 sign-off run.
@@ -35,13 +39,13 @@ sign-off run.
 | Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS -9.5 ps, TNS -9.5 ps, 1 endpoint, on extracted parasitics, with repair after the tree and on global-route parasitics | open |
-| Hold | SS and FF | met at SS; -8.3 ps at FF (19 endpoints), worst from the reset control to a scan input | open |
+| Core clock | 841.8 ps at SS with OCV | WNS +3.1 ps at SS in both modes, after the ECO's Vt swaps (-9.5 ps at 1 endpoint before) | met |
+| Hold | SS, TT and FF | +9.3 ps at SS, +7.6 ps at TT, +2.0 ps at FF in both modes (-8.3 ps at FF, 19 endpoints, before the ECO) | met |
 | Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | slew 62.7 ps at TT at 4 of 10,489 pins; port skew 46.5, 49.1 and 52.4 ps at SS, TT and FF (33, 15 and 15 of 877 registers over); register spread 84.9 ps at SS | open |
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
 | Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
 | Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
-| DRC and LVS | clean | LVS passes; DRC markers in 2 rules, M6.W.2 (82) and V7.M7.EN.1 (12), on the power grid's strap pitches | open |
+| DRC and LVS | clean | LVS passes; DRC markers in 2 rules, M6.W.2 (82) and V7.M7.EN.1 (12), at the power grid's stacked M5 to M8 vias; the flow's grid now joins M6 to M8 through M7 straps instead, not yet routed | open |
 | SLVT share | at most 25% of cells | 9.13% of 63,454 | met so far |
 | RVT share after the ECO | at least 30%, SLVT at most 25% | 76.09% RVT, 4.69% SLVT of 62,462 after the Vt-recovery ECO on run 5's database, which is not closed (63.56% and 8.83% before) | measured, not closed |
 | Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.77% on VDD, 1.95% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
@@ -71,6 +75,9 @@ Closed:
   sign-off passing on the placed database;
 - a detailed route that runs to its own end with no violation left, and
   sign-off's routing, LVS and electrical checks passing on run 6's database;
+- timing: the ECO stage's Vt swaps closed setup and hold on run 6's routed
+  database without new wiring, and sign-off's slack check passes at every
+  corner in both modes (`runs/r06-eco.rst`);
 - a whole sign-off run in both modes on run 6's routed database, with every
   miss listed in `signoff/pending`, and the project's own checks on the same
   database;
@@ -81,27 +88,26 @@ Closed:
 
 Open, with their rows in `signoff/pending`:
 
-- timing: setup misses by 9.5 ps in the red divider and hold by 8.3 ps at FF
-  at 19 endpoints on run 6's database, and the ECO stage (`make eco`), which
-  repairs them on the routed database, has not completed a route on any
-  database;
 - clock tree: port-register skew is over its limit at every corner in run 6,
   led by the fill port's `held_line`, and four table registers see 62.7 ps
-  of clock slew at TT. Run 6's tree was built before the leaf-driving buffers
-  were placed at their loads on each side of an SRAM column; on run 5's
-  placement that change brought the port registers within 26.7 ps of their
-  mean at every corner, but it has not been routed;
-- DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1, at positions on the power
-  grid's strap pitches, most likely its via stacks between M5 and M8;
+  of clock slew at TT. Every clock buffer is SLVT already, so no Vt swap can
+  speed a late branch. On run 8's placement the later tree changes (leaf
+  buffers at their loads, every-load split, a stronger last delay buffer)
+  left the port registers up to 96 ps from their mean, so the flow keeps run
+  6's tree stage, with the leaf nets split again after balancing (the plan,
+  "Clocks, scan and Vt");
+- DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1 at the power grid's stacked
+  M5 to M8 vias, whose M6 and M7 landings are 1.5 um tall. The flow now joins
+  the M6 straps to M8 through M7 straps, with M6 landings 288 nm tall; run 8,
+  the first routed run with that grid, had not ended at this writing;
+- the ECO stage's rerouting path, for misses that Vt swaps cannot close, has
+  not completed a route: its router sweeps the whole design in each early
+  iteration, about an hour each on run 6;
 - the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
   views (`make handoff`, `doc/integration.rst`) have passed only on run 5's
-  database, which is not closed, so their sign-off stays open. On run 6's
-  database the Vt-recovery ECO's end check refused its result, because one
-  swap made the one failing setup path 0.28 ps worse; its per-swap check
-  does not yet recheck paths that already fail;
-- the ECO stage's first run on run 6's routed database failed, because it
-  extracted in the session that it routed in. The stage now extracts in a
-  session of its own and has not yet completed a route;
+  database, which is not closed, so their sign-off stays open. The
+  Vt-recovery ECO now keeps the cells around failing endpoints as they are
+  and rechecks the whole design after its swaps;
 - the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
 
 ## Building and testing
