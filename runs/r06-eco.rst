@@ -92,3 +92,56 @@ record                open, ``runs/signoff.csv`` is not written
 The figures: 63,454 cells, 8,995 um2 of cells, 701.3 mm of wire, 0 router
 markers, 81.87 mW on the workload at TT, IR drop 2.77%, 46,146 timed
 endpoints.
+
+Vt-recovery ECO and hand-off on this database
+----------------------------------------------
+
+The Vt-recovery ECO, with the fence around failing endpoints and the recheck
+of the whole design after its swaps (the plan, Vt recovery), then ran on
+this final database on 3 threads in 40.8 minutes, and the hand-off views
+were written from its result. Both were run by their recipes directly, for
+the reason given above.
+
+.. code-block:: text
+
+   Swapped:   6004 LVT to RVT
+   Swapped:    809 SLVT to LVT
+   Swapped:   1712 SLVT to RVT
+   Swapped 8525 cells after 15270 tries, 22.24 uW of TT leakage by the Liberty means, at 40.5 min
+   Cells moved or resized: 0
+   slow    setup WNS     2.70 ps  TNS       0.00 ps  0 failing endpoints
+   fast    hold  WNS     2.03 ps  TNS       0.00 ps  0 failing endpoints
+   Regressions against the final database: 0
+
+``make leakage`` and ``make check-layout`` on both databases:
+
+================== ================== ==================
+Figure             Final database     After the Vt ECO
+================== ================== ==================
+Cell leakage at TT 149.21 uW          122.05 uW
+SRAM leakage at TT 773.4 uW           773.4 uW
+(estimate)
+LVT cells          17,262             12,067
+RVT cells          40,400 (63.67%)    48,116 (75.83%)
+SLVT cells         5,792 (9.13%)      3,271 (5.15%)
+Layout check       passes             passes, with the RVT
+                                      floor
+================== ================== ==================
+
+``make handoff`` and ``make handoff-check`` on the Vt-recovery ECO's
+database: the abstract, timing-model and SPEF checks pass. At SS the tightest
+port budget is the sense output's setup, met by 0.9 ps.
+
+``signoff run signoff/dmu_vt.toml -j 5`` on the Vt-recovery ECO's database,
+55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dmu_vt (not signed off): 25 passed; failed: drc, slack, clocks, electrical, record
+
+``frozen`` passes (no cell moved, no net rerouted), and slack and electrical
+fail only on their pending rows, which still named run 5's misses and are
+removed. Setup is +2.70 ps at SS and hold +2.03 ps at FF. Clocks and DRC
+fail as on the final database, since the ECO changes no clock cell and no
+wire, and the record has no row. Those three now have pending rows of their
+own.

@@ -21,9 +21,10 @@ changed, and the whole sign-off ran again: timing now passes at every corner
 in both modes. Open are the port-register skew and the clock slew at four
 pins, DRC markers in two rules at the power grid's stacked vias, which the
 flow's grid now avoids but no routed run has yet, and the sign-off record.
-The Vt-recovery ECO and the hand-off views were built and checked on run 5's
-database, which is not closed. The run records in `runs/` give the causes and
-the next changes.
+The Vt-recovery ECO then recovered 18% of the cells' TT leakage without a
+timing miss, and the hand-off views were written from its database and pass
+their checks. The run records in `runs/` give the causes and the next
+changes.
 
 ## Targets
 
@@ -47,14 +48,14 @@ sign-off run.
 | Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
 | DRC and LVS | clean | LVS passes; DRC markers in 2 rules, M6.W.2 (82) and V7.M7.EN.1 (12), at the power grid's stacked M5 to M8 vias; the flow's grid now joins M6 to M8 through M7 straps instead, not yet routed | open |
 | SLVT share | at most 25% of cells | 9.13% of 63,454 | met so far |
-| RVT share after the ECO | at least 30%, SLVT at most 25% | 76.09% RVT, 4.69% SLVT of 62,462 after the Vt-recovery ECO on run 5's database, which is not closed (63.56% and 8.83% before) | measured, not closed |
+| RVT share after the ECO | at least 30%, SLVT at most 25% | 75.83% RVT, 5.15% SLVT of 63,454 after the Vt-recovery ECO on run 6's database after its timing ECO, which is not closed (63.67% and 9.13% before) | measured, not closed |
 | Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.77% on VDD, 1.95% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
 | Power | reported | 81.9 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
 | Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
 | Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 63,454 routed | recorded |
-| TT leakage before and after the ECO | reported | cells 142.95 uW before and 115.73 uW after the Vt-recovery ECO on run 5's database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`, `runs/r05-vt-eco-handoff.rst`). Run 6's cells: 149.33 uW before any ECO | measured, not closed |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from run 5's database by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets) | built, not closed |
+| TT leakage before and after the ECO | reported | cells 149.21 uW before and 122.05 uW after the Vt-recovery ECO on run 6's database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`, `runs/r06-eco.rst`) | measured, not closed |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from the Vt-recovery ECO's database of run 6 by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets) | built, not closed |
 
 ## What is closed and what is open
 
@@ -83,8 +84,10 @@ Closed:
   database;
 - static IR drop and power on run 6's routed database;
 - the Vt-recovery ECO as a make stage with its own sign-off configuration,
-  and the hand-off views with their checks and the integration notes
-  (`doc/integration.rst`), each tried on run 5's database.
+  which keeps the cells around failing endpoints and rechecks the whole
+  design after its swaps, and the hand-off views with their checks and the
+  integration notes (`doc/integration.rst`), each run on run 6's database
+  after its timing ECO.
 
 Open, with their rows in `signoff/pending`:
 
@@ -104,10 +107,9 @@ Open, with their rows in `signoff/pending`:
   not completed a route: its router sweeps the whole design in each early
   iteration, about an hour each on run 6;
 - the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
-  views (`make handoff`, `doc/integration.rst`) have passed only on run 5's
-  database, which is not closed, so their sign-off stays open. The
-  Vt-recovery ECO now keeps the cells around failing endpoints as they are
-  and rechecks the whole design after its swaps;
+  views (`make handoff`, `doc/integration.rst`) pass on run 6's database after
+  its timing ECO, but that database is not closed, so their sign-off stays
+  open with the same clock and DRC misses;
 - the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
 
 ## Building and testing
