@@ -1,0 +1,106 @@
+Run 8: M7 straps, run 6's tree stage and the HB hold cells
+===========================================================
+
+Run 8 takes run 6's synthesized netlist through the whole flow again with
+three changes: the power grid joins the M6 straps to the M8 mesh through M7
+straps (the plan, Floorplan), the delay cells HB1xp67 to HB4xp67 are free
+for hold repair from the tree on, and the tree stage is run 6's with the
+leaf nets split again after balancing (the plan, "Clocks, scan and Vt").
+Floorplan and placement ran on 8 threads, the tree and global route on 8,
+detailed routing on 14, from commit ``80dbeb0``. The run's number 7 went to
+no run.
+
+Placement
+---------
+
+.. image:: r08-place.png
+   :width: 100%
+
+.. code-block:: text
+
+   Cells 52325, cell area 7940 um2, SRAM area 16758 um2, utilization 56.5%
+   Global placement overflow 0.1318, weighted congestion 1.0899, target density 0.42
+   clk     setup WNS     -3.8 ps  TNS      -58.4 ps  34 failing endpoints
+
+Run 6 placed 52,373 cells at -3.4 ps, with a global placement overflow of
+0.2006.
+
+Grid against the rule deck
+--------------------------
+
+Before the tree was built, the placed database with the new grid was
+streamed to a GDS of its own, and sign-off's DRC check alone ran on it
+(``signoff run --only drc`` from a configuration that points at that
+database and GDS; no signal wiring yet):
+
+=============== ==================== =====================================
+Draw            Windows              Result
+=============== ==================== =====================================
+default         99 of 494            pass; no marker of M6.W.2 or
+                                     V7.M7.EN.1, which run 6's GDS had 82
+                                     and 12 of on the same draw
+``--seed 2``    99 of 494            pass
+=============== ==================== =====================================
+
+The M6 landings of the new vias are 288 nm tall and the V7 cuts sit 22 nm
+inside the M7 straps' edges, read from the via definitions in the database.
+
+Tree trials
+-----------
+
+The tree stage was first run as it stood on the main line, with the
+leaf-driving buffers at their loads, and then three other ways on the same
+placement. The figures are in the plan ("Clocks, scan and Vt"). Every trial
+with the stronger last delay buffer left the latest port registers at 498 to
+503 ps at SS and the port registers up to 96.4 ps from their mean, so the
+run keeps run 6's stage.
+
+Tree
+----
+
+On placement parasitics, after balancing and the second split:
+
+.. code-block:: text
+
+   slow    clk       879 port registers, mean 368.2 ps, 340.5 to 408.6 ps, spread 68.1 ps, worst 40.5 ps from the mean
+   typical clk       879 port registers, mean 277.3 ps, 256.7 to 306.4 ps, spread 49.7 ps, worst 29.1 ps from the mean
+   fast    clk       879 port registers, mean 230.8 ps, 213.0 to 253.1 ps, spread 40.1 ps, worst 22.3 ps from the mean
+   Worst clock slew at a register, typical corner: 76.5 ps at u_sense.u_exit_data.data_out[218]$_DFF_P_/CLK
+
+The second split did not reach the sense exit registers' slow edge. Their
+net is driven by the last BUFx2 of a delay chain and holds 20 registers over
+10 x 28 um. This will miss sign-off's 60 ps at TT unless routing helps.
+
+After repair at both corners:
+
+.. code-block:: text
+
+   slow setup WNS    -36.9 ps  TNS     -115.4 ps  6 failing endpoints
+   slow hold  WNS      5.1 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.7 ps  TNS        0.0 ps  0 failing endpoints
+
+With the HB delay cells free, the tree stage's hold repair inserted 534
+hold cells for 3,258 failing endpoints, where run 6's inserted 7,427
+buffers.
+
+Global route
+------------
+
+No overflow, 781.0 mm of wire (run 6: 819.2 mm). After repair on
+global-route parasitics, with 416 more hold cells:
+
+.. code-block:: text
+
+   Cells 58954, cell area 8789 um2, LVT 17170, RVT 35594, SLVT 6190 (10.5% SLVT, limit 25%)
+   slow setup WNS    -65.6 ps  TNS     -457.8 ps  21 failing endpoints
+   slow hold  WNS     11.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      3.4 ps  TNS        0.0 ps  0 failing endpoints
+
+Setup is 42.8 ps worse than run 6's at this stage, with 4,500 fewer cells.
+
+Detailed route
+--------------
+
+The router runs unbounded on 14 threads. Its first iteration passed 90% with
+8,317 violations after 44.5 minutes; run 6's ended its first iteration with
+17,222.
