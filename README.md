@@ -126,8 +126,9 @@ This runs the model's self-test, the function checks of `signoff`
 (lock, design, bench, coverage, mutants), the flow through placement with its
 checks, the floorplan check and the early sign-off. A run in a fresh clone
 took about 18 minutes on this 15-core machine when it was otherwise idle
-(commit `3a2145a`). Fresh clones of commits `8f586e8` and `d695f99` passed
-too, in 75 and 31 minutes at low priority beside a detailed route.
+(commit `3a2145a`). Fresh clones of commits `8f586e8`, `d695f99` and
+`6cc6410` passed too, in 75, 31 and 35 minutes at low priority beside other
+runs.
 
 Other targets:
 
