@@ -544,6 +544,38 @@ if {abs($gap) >= 15} {
 detailed_placement
 estimate_parasitics -placement
 
+# Remove the buffers that drive nothing, again until none is left, since
+# one may have fed only another. Balancing moves registers off delay buffers
+# that it placed in an earlier round, and run 6's tree kept 43 buffers with
+# no load, 35 of them BUFx2 delay buffers.
+set unloaded 0
+while {1} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [$output getBTerms]]
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  incr unloaded $removed
+  if {!$removed} break
+}
+puts "Removed $unloaded buffers that drive nothing"
+estimate_parasitics -placement
+
 # Record both trees
 puts $summary "After balancing"
 dmu_clock_summary $summary $crossing

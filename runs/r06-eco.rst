@@ -145,3 +145,9 @@ removed. Setup is +2.70 ps at SS and hold +2.03 ps at FF. Clocks and DRC
 fail as on the final database, since the ECO changes no clock cell and no
 wire, and the record has no row. Those three now have pending rows of their
 own.
+
+The SPEF check lists 53 nets with one pin or port and no parasitics. Ten
+are the unread inputs. The other 43 are outputs of clock buffers that drive
+nothing, 35 of them BUFx2 delay buffers from the tree stage's balancing.
+Counted again until none was left, the database holds 84 buffers with no
+load. The tree stage now removes them after balancing, from the next run on.
