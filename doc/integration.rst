@@ -8,10 +8,11 @@ function in the DMU specification.
 
 ``make handoff`` writes the views that you receive into ``build/handoff/``,
 from the database named by ``HANDOFF_DB``. By default that is the database of
-the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it. That
-database has not been built yet, so every figure in these notes comes from
-views built from run 5's final database, which is not signed off. Rebuild the
-views once the ECO's database exists, and read the figures again.
+the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it. The
+figures in these notes come from views built from the Vt-recovery ECO's
+database of run 6, after run 6's timing ECO, unless they name run 5. That
+database is not signed off: its clock skew and slew and two DRC rules miss.
+Rebuild the views from the signed-off database and read the figures again.
 
 Clocks
 ------
@@ -298,15 +299,15 @@ The views of run 5 took 10.5 minutes on three threads: 1.6 to 2.0 minutes for
 each corner, 0.4 minutes for the abstract and netlists, and 2.3 to 2.5 minutes
 for each mode's constraints. The checks took 30 seconds.
 
-Check results on run 5
+Check results on run 6
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract check passed with 998 pins, 211 on M4, 529 on M5, 256 on M7 and
-the two supplies on M9. The SPEF check passed at every corner, and each SPEF
-gives parasitics for all 64,394 nets that join two or more pins or ports. The
-ten nets
-without them are the unread inputs that the sign-off configuration lists
-(``pix_in_hsync``, address bits 1:0 and five ``s_axi_wdata`` bits).
+The abstract check passed with 998 pins and the two supplies on M9, 12
+shapes each. The SPEF check passed at every corner, and each SPEF gives
+parasitics for all 65,267 nets that join two or more pins or ports. Of the 53
+nets without them, ten are the unread inputs that the sign-off configuration
+lists (``pix_in_hsync``, address bits 1:0 and five ``s_axi_wdata`` bits), and
+43 are outputs of clock buffers that drive nothing.
 
 The timing check passed at every corner. Setup and hold are judged at SS and
 FF and reported at TT. The worst slack of each interface, in ps:
@@ -320,65 +321,69 @@ FF and reported at TT. The worst slack of each interface, in ps:
      - FF setup
      - FF hold
    * - Pixel in
-     - 252.5
-     - 72.1
-     - 380.1
-     - 32.6
+     - 260.9
+     - 77.1
+     - 387.7
+     - 31.9
    * - Pixel out
-     - 210.8
-     - 97.2
-     - 290.2
-     - 40.5
+     - 162.0
+     - 134.5
+     - 274.3
+     - 63.4
    * - Compensation write in
-     - 61.2
-     - 51.7
-     - 228.2
-     - 29.1
+     - 97.0
+     - 58.8
+     - 245.4
+     - 25.8
    * - Compensation write out
-     - 209.3
-     - 215.8
-     - 311.9
-     - 113.6
+     - 97.2
+     - 326.6
+     - 240.9
+     - 185.5
    * - Sense entry
-     - 99.6
-     - 59.9
-     - 211.5
-     - 27.6
+     - 107.5
+     - 65.2
+     - 220.4
+     - 29.7
    * - Sense exit
-     - 100.2
-     - 76.3
-     - 210.0
-     - 28.1
+     - 0.9
+     - 141.6
+     - 171.2
+     - 59.6
    * - AXI in
-     - 495.8
-     - 75.1
-     - 657.1
-     - 26.0
+     - 464.8
+     - 73.5
+     - 653.8
+     - 28.8
    * - AXI out
-     - 621.9
-     - 107.4
-     - 722.4
-     - 49.0
+     - 610.5
+     - 114.8
+     - 720.0
+     - 51.2
    * - Scan in, bits 0 to 15
-     - 186.8
-     - 53.2
-     - 302.1
-     - 30.6
+     - 189.2
+     - 44.6
+     - 307.1
+     - 26.1
    * - Scan out, bits 0 to 15
-     - 161.8
-     - 94.6
-     - 272.5
-     - 45.6
+     - 113.9
+     - 160.7
+     - 223.2
+     - 73.2
    * - Scan in, bit 16
-     - 1154.7
-     - 22.6
-     - 1193.8
-     - 9.6
+     - 1112.4
+     - 57.9
+     - 1165.5
+     - 36.2
    * - Scan out, bit 16
-     - 1074.8
-     - 148.7
-     - 1141.3
-     - 85.4
+     - 1025.5
+     - 192.5
+     - 1110.7
+     - 115.2
+
+The sense exit's setup at SS has 0.9 ps left. The views carry no on-chip
+variation (see below), so at the top this interface needs the margin that
+you add to the models' arcs.
 
 The mode constraints were read once by hand in OpenSTA on ``dmu.v`` with the SS
 libraries and ``dmu_ss.spef``. With ``dmu_func.sdc`` they gave sign-off's
@@ -408,5 +413,6 @@ What the views rest on
   the port, and the models cover the functional mode only.
 * ASAP7 has one set of extraction rules, so the three SPEF files carry the
   same parasitics. Only the cell libraries differ between the corners.
-* Run 5's database is not signed off. Its routing, DRC and LVS checks fail,
-  setup misses by 37.5 ps at SS, and hold misses at nine endpoints.
+* Run 6's database after its ECOs is not signed off. Its port-register skew
+  and clock slew at four pins miss, and two DRC rules fail at the power
+  grid's stacked vias. Its timing, routing, LVS and electrical checks pass.
