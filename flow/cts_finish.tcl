@@ -65,19 +65,26 @@ proc dmu_pin_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Put delay buffers in front of pins on one net
+# Put delay buffers in front of pins on one net. The last buffer drives the
+# pins, so it is the stronger lift cell where it drives more than four
+# registers, and the first is always a BUFx2, so that the net above carries
+# no strong cell's input.
 proc dmu_delay_pins {pins count} {
   set location [dmu_pin_location [lindex $pins 0]]
+  if {[llength $pins] > 4} {
+    set count [expr {max($count, 2)}]
+  }
   for {set i 0} {$i < $count} {incr i} {
     incr ::dmu_balance_count
-    insert_buffer -load_pins $pins -buffer_cell $::dmu_delay_cell -location $location \
+    set cell [expr {$i == $count - 1 && [llength $pins] > 4 ? $::dmu_lift_cell : $::dmu_delay_cell}]
+    insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
       -buffer_name clkbuf_delay_$::dmu_balance_count -net_name clknet_delay_$::dmu_balance_count
   }
 }
 
 # Move a pin to the net one buffer above its own, if that buffer's driver
-# lies within reach and off the trunk. A pin moves once at most, because
-# each move loads a net higher in the tree.
+# lies within reach, off the trunk and no clock gate. A pin moves once at
+# most, because each move loads a net higher in the tree.
 proc dmu_advance_pin {pin} {
   if {[dict exists $::dmu_advanced $pin]} {
     return 0
@@ -87,7 +94,7 @@ proc dmu_advance_pin {pin} {
     return 0
   }
   set source [dmu_driver $above]
-  if {$source eq "" || [$source is_top_level_port]} {
+  if {$source eq "" || [$source is_top_level_port] || [string match ICG* [get_property [$source instance] ref_name]]} {
     return 0
   }
   lassign [dmu_pin_location $pin] x y
@@ -249,7 +256,10 @@ proc dmu_centroid {pins} {
 }
 
 # Hang late register clock pins on a buffer of their own, fed from the net
-# two buffers above their own, so that they skip one buffer of the tree.
+# two buffers above their own, so that they skip one buffer of the tree. A
+# net that a clock gate drives feeds no lift: on run 8's placement one lift
+# and its neighbours loaded the sense entry gate (ICGx1) to 419 ps of slew,
+# and its registers came 100 ps late.
 # Pins may be lifted again in a later round, but never onto the trunk,
 # where the added load would delay every register.
 proc dmu_lift_pins {pins} {
@@ -262,7 +272,7 @@ proc dmu_lift_pins {pins} {
     return 0
   }
   set source [dmu_driver $above]
-  if {$source eq "" || [$source is_top_level_port]} {
+  if {$source eq "" || [$source is_top_level_port] || [string match ICG* [get_property [$source instance] ref_name]]} {
     return 0
   }
   set location [dmu_centroid $pins]
@@ -409,6 +419,7 @@ estimate_parasitics -placement
 # within 12 ps. Each offset is the mean of the three corners' offsets, each
 # scaled to SS, so that no corner is left far out.
 set ::dmu_delay_cell BUFx2_ASAP7_75t_SL
+set ::dmu_lift_cell BUFx4f_ASAP7_75t_SL
 set ::dmu_delay_step 10.0
 set ::dmu_reach 60.0
 for {set round 1} {$round <= 3} {incr round} {
@@ -448,14 +459,6 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 puts "$::dmu_balance_count buffers added to balance the tree"
-
-# Split again the leaf nets that balancing left with a slow clock edge. A
-# BUFx2 delay buffer in front of a port register net drove the sense exit
-# registers at 76.5 ps of clock slew at TT on run 8's placement.
-if {[dmu_split_slow_leaves typical 40]} {
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # Hang each SRAM clock pin on a buffer of its own, fed from the net above
 # the nearest leaf of the register tree. Its 25 fF pin on a shared leaf
