@@ -675,13 +675,22 @@ places, split of leaf nets
 only, BUFx2 delay buffers
 Run 6's stage with the stronger 96.4 ps        194.6 ps       50.5 ps
 last delay buffer
+The same, with no lift or moved 28.0 ps        70.6 ps        50.5 ps
+pin fed from a clock gate's
+net, and a BUFx2 first in each
+chain in front of more than
+four registers
 =============================== ============== ============== ================
 
-In every trial with the stronger last delay buffer, the latest port
-registers arrive at 498 to 503 ps at SS, against a mean near 405 ps, so that
-change is the likely cause, though the mechanism is not traced. The flow is
-back at run 6's tree stage. Its slow clock edge is at the sense exit
-registers behind chains of BUFx2 delay buffers.
+In the trials with the stronger last delay buffer, the latest port
+registers were the sense entry registers, at 498 to 503 ps at SS against a
+mean near 405 ps. Their clock gate, an ICGx1, drove 14 loads at 419 ps of
+slew, one of them a lift buffer that balancing had fed from the gate's own
+net, and the gate alone took 217 ps. The flow now feeds no lift and moves no
+pin onto a net that a clock gate drives. With that, the port registers stay
+within 28.0, 13.8 and 13.7 ps of their mean at SS, TT and FF, and the
+register clock slew is 50.5 ps at TT at a sense exit register. This is the
+flow's tree stage from run 9 on. Run 8 was built with run 6's stage.
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
