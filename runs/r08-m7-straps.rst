@@ -49,11 +49,27 @@ Tree trials
 -----------
 
 The tree stage was first run as it stood on the main line, with the
-leaf-driving buffers at their loads, and then three other ways on the same
+leaf-driving buffers at their loads, and then four other ways on the same
 placement. The figures are in the plan ("Clocks, scan and Vt"). Every trial
 with the stronger last delay buffer left the latest port registers at 498 to
 503 ps at SS and the port registers up to 96.4 ps from their mean, so the
-run keeps run 6's stage.
+run was built with run 6's stage and a second leaf split after balancing.
+
+While the run was routed, the late registers were traced to the sense entry
+gate, an ICGx1 that drove 14 loads at 419 ps of slew, one of them a lift
+buffer fed from the gate's own net:
+
+.. code-block:: text
+
+       14   27.7  419.4  217.4  491.9 ^ u_sense.u_entry_data.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+       20   15.9   57.6   55.0  546.9 ^ clkbuf_lift_463/Y (BUFx4f_ASAP7_75t_SL)
+                  57.8    1.6  548.5 ^ u_sense.u_entry_data.data_out[116]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+A fifth trial that feeds no lift and moves no pin onto a net that a clock
+gate drives left the port registers 28.0, 13.8 and 13.7 ps from their mean
+at SS, TT and FF, the register spread at 70.6 ps and the register clock slew
+at 50.5 ps at TT, on placement parasitics. That is the flow's tree stage
+from run 9 on.
 
 Tree
 ----

@@ -94,11 +94,12 @@ Open, with their rows in `signoff/pending`:
 - clock tree: port-register skew is over its limit at every corner in run 6,
   led by the fill port's `held_line`, and four table registers see 62.7 ps
   of clock slew at TT. Every clock buffer is SLVT already, so no Vt swap can
-  speed a late branch. On run 8's placement the later tree changes (leaf
-  buffers at their loads, every-load split, a stronger last delay buffer)
-  left the port registers up to 96 ps from their mean, so the flow keeps run
-  6's tree stage, with the leaf nets split again after balancing (the plan,
-  "Clocks, scan and Vt");
+  speed a late branch. On run 8's placement, a tree stage that feeds no lift
+  buffer from a clock gate's net left the port registers within 28.0 ps of
+  their mean at SS and the register clock slew at 50.5 ps at TT, on
+  placement parasitics (the plan, "Clocks, scan and Vt"). It is the flow's
+  tree stage now, but no routed run has it yet; run 8 was built with run
+  6's stage;
 - DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1 at the power grid's stacked
   M5 to M8 vias, whose M6 and M7 landings are 1.5 um tall. The flow now joins
   the M6 straps to M8 through M7 straps, with M6 landings 288 nm tall; run 8,
