@@ -689,8 +689,12 @@ slew, one of them a lift buffer that balancing had fed from the gate's own
 net, and the gate alone took 217 ps. The flow now feeds no lift and moves no
 pin onto a net that a clock gate drives. With that, the port registers stay
 within 28.0, 13.8 and 13.7 ps of their mean at SS, TT and FF, and the
-register clock slew is 50.5 ps at TT at a sense exit register. This is the
-flow's tree stage from run 9 on. Run 8 was built with run 6's stage.
+register clock slew is 50.5 ps at TT at a sense exit register. On
+global-route parasitics the port registers stay within 27.5 ps of their mean
+at SS, and the register clock slew at the sense exit registers is 73.1 ps at
+SS and 56.2 ps at FF, so that net may still reach sign-off's 60 ps at TT.
+This is the flow's tree stage from run 9 on. Run 8 was built with run 6's
+stage.
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.

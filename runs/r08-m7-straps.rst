@@ -71,6 +71,29 @@ at SS, TT and FF, the register spread at 70.6 ps and the register clock slew
 at 50.5 ps at TT, on placement parasitics. That is the flow's tree stage
 from run 9 on.
 
+That trial was taken through global route and its repair as well, on 4
+threads, and both global-routed databases were timed on global-route
+parasitics at SS and FF in a session of their own:
+
+=============================== ==================== ====================
+Figure, global-route parasitics Run 8's tree         The new tree stage
+=============================== ==================== ====================
+Port registers from their mean  43.5 ps, 28.2 ps     27.5 ps, 26.9 ps
+(SS, FF)
+Register spread at SS           104.6 ps             88.9 ps
+Worst register clock slew       115.8 ps, 73.3 ps    73.1 ps, 56.2 ps
+(SS, FF)
+Setup WNS at SS after repair    -65.6 ps, 26         -52.0 ps, 23
+                                endpoints            endpoints
+Hold WNS at FF after repair     +3.4 ps              +0.4 ps
+Cells                           58,954               58,797
+=============================== ==================== ====================
+
+Both trees' slowest register clock edge is at the sense exit registers
+(``u_sense.u_exit_data.data_out[218]``), on a net of 20 registers at the
+end of a delay chain. TT was not timed in that session; sign-off's limit is
+60 ps at TT, which lies between the two corners' figures of the new tree.
+
 Tree
 ----
 
