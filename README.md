@@ -97,9 +97,11 @@ Open, with their rows in `signoff/pending`:
   speed a late branch. On run 8's placement, a tree stage that feeds no lift
   buffer from a clock gate's net left the port registers within 28.0 ps of
   their mean at SS and the register clock slew at 50.5 ps at TT, on
-  placement parasitics (the plan, "Clocks, scan and Vt"). It is the flow's
-  tree stage now, but no routed run has it yet; run 8 was built with run
-  6's stage;
+  placement parasitics, and the port registers within 27.5 ps on
+  global-route parasitics, where the sense exit registers' clock slew is
+  73.1 ps at SS and 56.2 ps at FF (the plan, "Clocks, scan and Vt";
+  `runs/r08-m7-straps.rst`). It is the flow's tree stage now, but no
+  detailed-routed run has it yet; run 8 was built with run 6's stage;
 - DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1 at the power grid's stacked
   M5 to M8 vias, whose M6 and M7 landings are 1.5 um tall. The flow now joins
   the M6 straps to M8 through M7 straps, with M6 landings 288 nm tall; run 8,
