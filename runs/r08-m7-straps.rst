@@ -140,6 +140,19 @@ Setup is 42.8 ps worse than run 6's at this stage, with 4,500 fewer cells.
 Detailed route
 --------------
 
-The router runs unbounded on 14 threads. Its first iteration passed 90% with
-8,317 violations after 44.5 minutes; run 6's ended its first iteration with
-17,222.
+The router ran unbounded on 14 threads and left no violation after seven
+iterations, in 2 h 55 min, with a peak of 31.1 GB:
+
+.. code-block:: text
+
+   Number of violations = 16439   (50.8 min)
+   Number of violations = 1733    (67.7 min)
+   Number of violations = 775     (32.6 min)
+   Number of violations = 20
+   Number of violations = 3
+   Number of violations = 3
+   Number of violations = 0
+
+Run 6's router took 2 h 58 min on 12 threads, through 17,222, 1,876 and
+1,019 violations. The ECO stage, the final stage and sign-off had not run on
+run 8 at this writing.

@@ -106,8 +106,9 @@ Open, with their rows in `signoff/pending`:
   M5 to M8 vias, whose M6 and M7 landings are 1.5 um tall. The flow now joins
   the M6 straps to M8 through M7 straps, with M6 landings 288 nm tall.
   Sign-off's DRC check alone passes on run 8's placed database with that
-  grid, on two draws of 99 windows; run 8, the first routed run with it, had
-  not ended its detailed route at this writing;
+  grid, on two draws of 99 windows. Run 8, the first routed run with it,
+  routed to zero router violations, but its GDS has not been through
+  sign-off's DRC yet;
 - the ECO stage's rerouting path, for misses that Vt swaps cannot close, has
   not completed a route: its router sweeps the whole design in each early
   iteration, about an hour each on run 6;
