@@ -154,5 +154,30 @@ iterations, in 2 h 55 min, with a peak of 31.1 GB:
    Number of violations = 0
 
 Run 6's router took 2 h 58 min on 12 threads, through 17,222, 1,876 and
-1,019 violations. The ECO stage, the final stage and sign-off had not run on
-run 8 at this writing.
+1,019 violations.
+
+ECO
+---
+
+On the routed database's extracted parasitics, and after the stage's Vt
+swaps (16 for setup, 61 for hold):
+
+.. code-block:: text
+
+   Routed database, on extracted parasitics
+   slow setup WNS    -37.7 ps  TNS     -168.9 ps  11 failing endpoints
+   fast hold  WNS     -5.7 ps  TNS      -37.5 ps  22 failing endpoints
+   After the Vt swaps
+   slow setup WNS    -25.9 ps  TNS      -56.0 ps  4 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+
+The four setup misses left all start at
+``u_blue.u_lane.voltage_code.shift_3[0]`` and end at ``sum_4[31]`` to
+``sum_4[35]`` of the blue voltage-code stage. Every cell on the worst path is
+SLVT already, so no swap is left, and its capture clock arrives 77.5 ps
+before its launch clock (351.3 against 273.8 ps of insertion at SS). The
+same endpoint missed with the merged tree on run 5's placement (the plan,
+"Clocks, scan and Vt"). The stage then went on to its rerouting path, with
+162 new cells, 153 of them HB4xp67 from hold repair to its margin, and its
+router was in its first iteration at this writing. The final stage and
+sign-off have not run on run 8.
