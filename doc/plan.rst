@@ -696,6 +696,53 @@ SS and 56.2 ps at FF, so that net may still reach sign-off's 60 ps at TT.
 This is the flow's tree stage from run 9 on. Run 8 was built with run 6's
 stage.
 
+Run 8's sign-off showed that sign-off measures the port registers from the
+mean clock arrival of all registers, the mean that the port budgets count
+from, and not from the port registers' own mean: its port registers were
+41.2 ps from their own mean at SS after routing but 62.8 ps from the mean of
+all registers. The tree report now gives both. By that measure, after
+balancing on placement parasitics at SS, run 8's tree stage left the port
+registers 66.5 ps from the mean, and the stage above 37.1 ps (45.4 ps on
+global-route parasitics). The port registers are late as a group: many are
+behind clock gates, whose registers arrive after the free ones. Balancing
+the port registers to the mean of all registers instead of their own was
+tried on run 8's placement together with change 1 below. It could not lift
+the late ones any further, and the worst stood 67.2 ps from the mean after
+balancing, against 71.4 ps with change 1 and their own mean, so the stage
+keeps their own mean as the target.
+
+Three more changes were tried on run 8's placement for run 9:
+
+1. Tree buffers back at their loads. The legaliser takes a branch point
+   that the tree builder puts on an SRAM column to the column's edge, up
+   to 100 um from its loads, and one level-5 buffer at (80.9, 6.6) drove
+   six leaf buffers up to 148.8 um away at 230 ps of slew at SS on
+   global-route parasitics. Moving each tree buffer, parents first, to the
+   point between its driver and its loads that makes its longest wire the
+   shortest moved 123 buffers and removed that slew, but it left the port
+   registers 47.3 ps from the mean after the tree builder, against 40.6 ps
+   without it, and 71.4 ps after balancing, against 37.1 ps. Sign-off
+   counted 10,489 pins in its clock slew check, the number of registers,
+   so it judges the register clock pins and not the tree cell inputs, and
+   the move was not kept.
+2. Splitting, after repair, every clock net on which a register, gate or
+   buffer input saw more than 40 ps of slew at TT. At the upper levels each
+   copy of a buffer hung at the end of a long wire, the register spread at
+   SS grew from 94.3 to 228.5 ps and the worst tree cell input slewed
+   413.8 ps, so this was dropped.
+3. Useful skew after repair: a register that still misses setup at SS by
+   more than 10 ps, and is no port register, gets delay buffers on its
+   clock pin, 17 ps each at SS, up to its miss plus 5 ps, as far as its
+   own outgoing paths keep 10 ps and the hold check at its input keeps
+   5 ps at FF. Repair then runs again. This is kept. In run 8 the blue
+   lane's voltage-code sum registers missed setup by 25.9 ps after the
+   routed ECO's Vt swaps, on an all-SLVT path whose capture clock came
+   77.5 ps before its launch clock.
+
+The last buffer of a delay chain in front of more than twelve registers is
+now a BUFx6f. Run 8's sense exit registers, 20 on a BUFx4f at the end of a
+chain, saw 75.8 ps of clock slew at TT at sign-off, the worst of the run.
+
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
 

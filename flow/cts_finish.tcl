@@ -67,8 +67,10 @@ proc dmu_pin_location {pin} {
 
 # Put delay buffers in front of pins on one net. The last buffer drives the
 # pins, so it is the stronger lift cell where it drives more than four
-# registers, and the first is always a BUFx2, so that the net above carries
-# no strong cell's input.
+# registers and a BUFx6f where it drives more than twelve, and the first is
+# always a BUFx2, so that the net above carries no strong cell's input. A
+# BUFx4f at the end of a chain in front of 20 sense exit registers left
+# them at 73.1 ps of clock slew at SS on global-route parasitics.
 proc dmu_delay_pins {pins count} {
   set location [dmu_pin_location [lindex $pins 0]]
   if {[llength $pins] > 4} {
@@ -77,6 +79,9 @@ proc dmu_delay_pins {pins count} {
   for {set i 0} {$i < $count} {incr i} {
     incr ::dmu_balance_count
     set cell [expr {$i == $count - 1 && [llength $pins] > 4 ? $::dmu_lift_cell : $::dmu_delay_cell}]
+    if {$i == $count - 1 && [llength $pins] > 12} {
+      set cell BUFx6f_ASAP7_75t_SL
+    }
     insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
       -buffer_name clkbuf_delay_$::dmu_balance_count -net_name clknet_delay_$::dmu_balance_count
   }
@@ -448,7 +453,12 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # Balance the port registers within 15 ps of their mean, leaving room under
 # sign-off's 42.1 ps for routing. Late ones are lifted onto a buffer of their
-# own, fed from within 80 um.
+# own, fed from within 80 um. Sign-off measures them from the mean arrival of
+# all registers, the one that the port budgets count from. Balancing to that
+# mean was tried on run 8's placement: the late port registers, behind clock
+# gates, could not be lifted further, and the worst stood 67.2 ps from it at
+# SS, against 37.1 ps with their own mean as the target, which delays the
+# early ones to the late ones' level.
 set ::dmu_lift_cell BUFx4f_ASAP7_75t_SL
 set ::dmu_reach 80.0
 set ports [dict keys [dmu_arrivals clk [dmu_port_registers]]]
@@ -579,6 +589,63 @@ while {1} {
 puts "Removed $unloaded buffers that drive nothing"
 estimate_parasitics -placement
 
+# Useful skew. Delay the clock of registers that still miss setup after
+# repair by more than a limit where their own outgoing paths and the hold check at their input
+# have room for it. In run 8 the blue lane's voltage-to-code sum registers
+# missed setup by 25.9 ps after the routed ECO's Vt swaps, every cell of the
+# path SLVT, with the capture clock 77.5 ps ahead of the launch clock. Port
+# registers keep their place, since sign-off holds their skew. Each delay
+# buffer counts as 17 ps at SS, a BUFx2's delay on a short net.
+proc dmu_useful_skew {limit step max_registers} {
+  set ports {}
+  foreach name [dmu_port_registers] {
+    dict set ports $name 1
+  }
+  set groups {}
+  set registers 0
+  # Take the endpoints' names and slacks first: each further path search
+  # frees the path ends of the one before
+  set ends {}
+  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count $max_registers \
+      -endpoint_path_count 1 -slack_max [expr {-$limit}] -sort_by_slack] {
+    if {[[$path pin] is_top_level_port]} continue
+    lappend ends [list [get_full_name [$path pin]] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin_name slack
+    set pin [get_pins $pin_name]
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[dict exists $ports $name]} continue
+    set cell [get_property $inst ref_name]
+    if {![string match *DFF* $cell] && ![string match SDF* $cell]} continue
+    set clock_pin [$inst find_pin CLK]
+    if {$clock_pin eq ""} continue
+    set out [lindex [find_timing_paths -from $inst -scenes slow -path_delay max -sort_by_slack] 0]
+    set out_slack [expr {$out eq "" ? 1e6 : [get_property $out slack]}]
+    set hold [lindex [find_timing_paths -to $pin -scenes fast -path_delay min -sort_by_slack] 0]
+    set hold_slack [expr {$hold eq "" ? 1e6 : [get_property $hold slack]}]
+    set delay [expr {min(-$slack + 5.0, $out_slack - 10.0, $hold_slack - 5.0)}]
+    set count [expr {int($delay / $step)}]
+    puts [format "Useful skew at %s: setup %.1f ps, outgoing %.1f ps, hold %.1f ps at FF: %d buffers" \
+      $name $slack $out_slack $hold_slack $count]
+    if {$count < 1} continue
+    dict lappend groups [list [get_full_name [$clock_pin net]] $count] $clock_pin
+    incr registers
+  }
+  dict for {key pins} $groups {
+    set count [lindex $key 1]
+    set location [dmu_pin_location [lindex $pins 0]]
+    for {set i 0} {$i < $count} {incr i} {
+      incr ::dmu_balance_count
+      set cell [expr {$i == $count - 1 && [llength $pins] > 4 ? $::dmu_lift_cell : $::dmu_delay_cell}]
+      insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
+        -buffer_name clkbuf_skew_$::dmu_balance_count -net_name clknet_skew_$::dmu_balance_count
+    }
+  }
+  puts "Useful skew: $registers registers delayed in [dict size $groups] groups"
+  return $registers
+}
 # Record both trees
 puts $summary "After balancing"
 dmu_clock_summary $summary $crossing
@@ -590,6 +657,22 @@ dmu_timing_summary $summary
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Give registers that repair left short of setup useful skew, then repair
+# again for the checks that it changed. Splitting every clock net with a
+# slow load pin here, at all levels of the tree, was tried on run 8's
+# placement and widened the register spread at SS from 94.3 to 228.5 ps:
+# each copy of an upper buffer hung at the end of a long wire.
+if {[dmu_useful_skew 10.0 17.0 200]} {
+  detailed_placement
+  estimate_parasitics -placement
+  puts $summary "After useful skew"
+  dmu_clock_summary $summary $crossing
+  dmu_timing_summary $summary
+  repair_timing_helper
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

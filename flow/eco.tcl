@@ -145,8 +145,17 @@ puts "Repairing setup at [minutes] min"
 # guides. On run 4's database rebuffering failed on most nets (RSZ-0075) and
 # then stopped the repair (RSZ-0074), and buffer removal crashed.
 repair_timing_helper -setup -sequence "vt_swap sizeup swap clone split"
-puts "Repairing hold at [minutes] min"
-repair_timing_helper -hold
+
+# Repair hold only where it misses the Vt swaps' 2 ps margin. Run 8's Vt
+# swaps had met hold at every corner, but hold repair to its 5 ps margin
+# still added 153 HB4xp67 cells, each of them new wiring for the router.
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+if {$hold_worst < [lindex $margins 1]} {
+  puts "Repairing hold at [minutes] min"
+  repair_timing_helper -hold
+} else {
+  note [format "Hold met (worst %.2f ps) after the setup repair, so no hold repair" $hold_worst]
+}
 
 # Count the cells that the repair added, resized and removed
 set added 0

@@ -204,10 +204,12 @@ proc dmu_clock_summary {channel crossing} {
         $crossing_count $crossing_mean]
       puts $line
       puts $channel $line
+      lassign [dmu_spread $all($clock) $corner] all_count all_mean
       lassign [dmu_spread $ported($clock) $corner] count mean low high
       set line [format "%-7s %-7s %5d port registers, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps,\
- worst %.1f ps from the mean" $corner $clock $count $mean $low $high [expr {$high - $low}] \
-        [expr {max($high - $mean, $mean - $low)}]]
+ worst %.1f ps from their mean, %.1f ps from the mean of all registers" $corner $clock $count $mean $low \
+        $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}] \
+        [expr {max($high - $all_mean, $all_mean - $low)}]]
       puts $line
       puts $channel $line
     }
