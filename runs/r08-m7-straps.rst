@@ -178,6 +178,73 @@ SLVT already, so no swap is left, and its capture clock arrives 77.5 ps
 before its launch clock (351.3 against 273.8 ps of insertion at SS). The
 same endpoint missed with the merged tree on run 5's placement (the plan,
 "Clocks, scan and Vt"). The stage then went on to its rerouting path, with
-162 new cells, 153 of them HB4xp67 from hold repair to its margin, and its
-router was in its first iteration at this writing. The final stage and
-sign-off have not run on run 8.
+162 new cells, 153 of them HB4xp67 from hold repair to its margin. Its
+router was in its first iteration (436 violations at 30%, 28.3 GB) when the
+machine's session ended, and it left no database.
+
+Final database and sign-off
+---------------------------
+
+To see the new grid through sign-off, the ECO stage was run again on the
+routed database with its database written after the Vt swaps whatever they
+left (a copy of the stage's script with that one condition forced, run
+outside make), and the final stage's recipe then ran on it. Both on 4
+threads. The final report on extracted parasitics:
+
+.. code-block:: text
+
+   Cells 58954, cell area 8789 um2, LVT 17099, RVT 35652, SLVT 6203 (10.5% SLVT, limit 25%)
+   slow setup WNS    -25.9 ps  TNS      -56.0 ps  4 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+   slow    clk     10398 registers, insertion delay mean 312.9 ps, 275.9 to 375.7 ps, spread 99.7 ps
+   slow    clk       879 port registers, mean 334.4 ps, 302.9 to 375.7 ps, spread 72.7 ps, worst 41.2 ps from the mean
+   Worst clock slew at a register, slow corner: 101.6 ps at u_sense.u_exit_data.data_out[218]$_DFF_P_/CLK
+   Worst clock slew at a tree cell, slow corner: 217.1 ps at clkbuf_leaf_121_clk_regs/A
+
+The whole sign-off, ``signoff run signoff/dmu.toml -j 6`` from the run's
+checkout, in 35 min:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2097 s
+           fail pending/*: nothing fails under the pending row dmu:drc: remove the row
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.025944 ns (at least 0), u_blue.u_lane.voltage_code.shift_3[0]$_DFF_P_/QN
+           to u_blue.u_lane.voltage_code.sum_4[33]$_DFF_P_/D; 4 of 22730 endpoints miss, by 0.056 ns in all
+   OPEN  clocks       12 of 16 items passed
+           fail port_skew/func/SS/clk: 0.06279 ns (at most 0.04209), u_sense.u_exit_data.data_out[218]$_DFF_P_/CLK
+           at 0.3757, mean 0.3129; 101 of 879 port registers over
+           fail slew/func/TT: 75.825 ps (at most 60), u_sense.u_exit_data.data_out[218]$_DFF_P_/CLK; 40 of 10489 pins over
+           fail port_skew/func/TT/clk: 0.042756 ns (at most 0.04209), u_sense.u_exit_data.data_out[218]$_DFF_P_/CLK
+           at 0.2814, mean 0.2387; 6 of 879 port registers over
+   SIGNOFF FAIL dmu (not signed off): 25 passed; failed: drc; open: slack, clocks, record
+
+DRC, LVS, routing, electrical, IR drop (1.97%) and every function check
+pass. The DRC check found no marker in a judged rule on the routed GDS with
+the M7 straps (``drc_violations`` 0), so the grid change closes the class
+that run 6's stacked vias opened; its only failure is the pending row that
+is now stale.
+
+Two findings for the tree stage:
+
+1. Sign-off measures the port registers from the mean clock arrival of all
+   registers (312.9 ps at SS), the mean that the port budgets count from,
+   and not from the port registers' own mean (334.4 ps). The tree stage
+   balanced them to their own mean, so they were 62.8 ps from the right one
+   at SS while within 41.2 ps of their own.
+2. The worst slew at a tree cell input is 217.1 ps at SS, at
+   ``clkbuf_leaf_121_clk_regs/A``. On the trial tree of the same placement,
+   taken through global route, the worst was 230.0 ps at
+   ``clkbuf_leaf_78_clk_regs/A``, on a net whose level-5 buffer stood at
+   (80.9, 6.6) beside the green column and drove six leaf buffers up to
+   148.8 um away. That tree had many more buffers at the columns' edges
+   (x = 53.1, 80.9 and 177.2 um), where the legaliser takes a branch point
+   that falls on a column. Sign-off counted 10,489 clock pins for its slew
+   check, the number of registers, so it judged the registers below such a
+   net and not the tree cell inputs.
+
+The routed layout, M3 to M7:
+
+.. image:: r08-routed.png
+   :width: 600

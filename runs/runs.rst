@@ -34,6 +34,7 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 8   80dbeb0     tree      -36.9 ps   -115.4 ps  +2.7 ps FF n/a      n/a   n/a            r08-m7-straps.rst
 8   80dbeb0     groute    -65.6 ps   -457.8 ps  +3.4 FF    0        n/a   8,789 + 16,758 r08-m7-straps.rst
 8   80dbeb0     droute    n/a        n/a        n/a        n/a      0     n/a            r08-m7-straps.rst
+8   2facd0c     eco       -25.9 ps   -56.0 ps   +2.0 FF    n/a      0     8,789 + 16,758 r08-m7-straps.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
-Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics. Run 5's final row comes from a detailed route bounded at two iterations on the command line, since the flow's unbounded route could not end within the session. Run 6's router ran to its own end, unbounded, and its final row is without the ECO stage. Its eco row is the ECO stage's Vt swaps on that routed database, with the route stage's wiring unchanged.
+Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics. Run 5's final row comes from a detailed route bounded at two iterations on the command line, since the flow's unbounded route could not end within the session. Run 6's router ran to its own end, unbounded, and its final row is without the ECO stage. Its eco row is the ECO stage's Vt swaps on that routed database, with the route stage's wiring unchanged. Run 8's eco row is the ECO stage's Vt swaps on its routed database, written with the route stage's wiring although setup still missed (a copy of the stage's script with that condition forced), and its final database and whole sign-off come from that.

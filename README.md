@@ -7,55 +7,60 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Routed layout of run 6, M3 to M7; the router left no markers](runs/r06-routed.png)
+![Routed layout of run 8, M3 to M7; the router left no markers](runs/r08-routed.png)
 
 The design is **not signed off**. The RTL, model and testbench pass, and the
 RTL is frozen with its outline (a die of 253.26 x 180.90 um), with the
 changes since the freeze that reports called for (the plan, "RTL freeze").
-Run 6 went from run 5's synthesized netlist through placement, the planned
-clock tree and a detailed route that ran to its own end with no violation
-left, to a final database and GDS, and the whole sign-off ran on it in both
-modes at every corner. Routing, LVS and electrical pass. The ECO stage then
-closed setup and hold on the routed database by 53 Vt swaps, with no wire
-changed, and the whole sign-off ran again: timing now passes at every corner
-in both modes. Open are the port-register skew and the clock slew at four
-pins, DRC markers in two rules at the power grid's stacked vias, which the
-flow's grid now avoids but no routed run has yet, and the sign-off record.
-The Vt-recovery ECO then recovered 18% of the cells' TT leakage without a
-timing miss, and the hand-off views were written from its database and pass
-their checks. The run records in `runs/` give the causes and the next
-changes.
+Run 8, the latest routed run, went from run 6's synthesized netlist through
+placement with the power grid's M7 straps, run 6's clock tree stage and a
+detailed route that ran to its own end with no violation left, to a final
+database and GDS, and the whole sign-off ran on it in both modes at every
+corner. DRC now passes, with the M7 straps, as do routing, LVS, electrical
+and IR drop. Open are four setup misses of 25.9 ps at most in the blue
+lane's voltage-code stage, which the ECO stage's Vt swaps could not close,
+the port-register skew and the clock slew at the sense exit registers, and
+the sign-off record. Run 6 before it closed setup and hold by its ECO's Vt
+swaps but had DRC markers at the old grid's stacked vias. The Vt-recovery
+ECO on run 8 recovered 18% of the cells' TT leakage without a timing
+change, and its sign-off passes DRC and the frozen-design check. The tree
+stage has since changed for run 9 (useful skew, stronger chain ends); no
+routed run has it yet. The run records in `runs/` give the causes and the
+next changes.
 
 ## Targets
 
-Figures come from run 6's final database after its ECO and the whole
-sign-off run on it (RTL at commit `633c6ab`, flow at commit `dc02873` up to
-the route, ECO stage at commit `5261729`, `runs/r06-eco.rst`) unless noted. The bench figures
-come from `signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
-on commit `633c6ab`, and the same checks passed again in run 6's whole
-sign-off run.
+Figures come from run 8's final database, after the ECO stage's Vt swaps,
+and the whole sign-off run on it (RTL at commit `633c6ab`, flow at commit
+`80dbeb0`, ECO stage at commit `2facd0c` with its database written after
+the swaps, `runs/r08-m7-straps.rst`) unless noted. Run 6's figures come from
+its final database after its ECO (flow at commit `dc02873`, ECO stage at
+commit `5261729`, `runs/r06-eco.rst`). The bench figures come from
+`signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
+on commit `633c6ab`, and the same checks passed again in the whole sign-off
+runs of runs 6 and 8.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared | met on RTL |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | WNS +3.1 ps at SS in both modes, after the ECO's Vt swaps (-9.5 ps at 1 endpoint before) | met |
-| Hold | SS, TT and FF | +9.3 ps at SS, +7.6 ps at TT, +2.0 ps at FF in both modes (-8.3 ps at FF, 19 endpoints, before the ECO) | met |
-| Clock tree | slew at most 60 ps at TT, port-register skew within 5% of the period | slew 62.7 ps at TT at 4 of 10,489 pins; port skew 46.5, 49.1 and 52.4 ps at SS, TT and FF (33, 15 and 15 of 877 registers over); register spread 84.9 ps at SS | open |
+| Core clock | 841.8 ps at SS with OCV | run 8: WNS -25.9 ps at SS at 4 of 22,730 endpoints, blue voltage-code stage (-37.7 ps at 11 before the Vt swaps); run 6: +3.1 ps after its ECO | open |
+| Hold | SS, TT and FF | run 8: +9.0 ps at SS, +5.4 ps at TT, +2.0 ps at FF in both modes (-5.7 ps at FF before the Vt swaps) | met |
+| Clock tree | slew at most 60 ps at TT, port registers within 5% of the period of the mean clock arrival | run 8: slew 75.8 ps at TT at 40 of 10,489 register clock pins; port registers up to 62.8, 42.8 ps at SS, TT from the mean (101 and 6 of 879 over); register spread 99.7 ps at SS | open |
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
-| Pin edges | west, east, north, south as specified | floorplan check passes on the final database | met |
-| Routing | signals M1 to M7, supply M8 and M9, clean | routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
-| DRC and LVS | clean | LVS passes; DRC markers in 2 rules, M6.W.2 (82) and V7.M7.EN.1 (12), at the power grid's stacked M5 to M8 vias; the flow's grid now joins M6 to M8 through M7 straps instead, not yet routed | open |
-| SLVT share | at most 25% of cells | 9.13% of 63,454 | met so far |
-| RVT share after the ECO | at least 30%, SLVT at most 25% | 75.83% RVT, 5.15% SLVT of 63,454 after the Vt-recovery ECO on run 6's database after its timing ECO, which is not closed (63.67% and 9.13% before) | measured, not closed |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | 2.77% on VDD, 1.95% on VSS (signoff ir, ideal supplies at the M9 pins) | met |
-| Power | reported | 81.9 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
+| Pin edges | west, east, north, south as specified | floorplan check passes on run 6's final database | met |
+| Routing | signals M1 to M7, supply M8 and M9, clean | run 8: routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
+| DRC and LVS | clean | run 8: DRC passes with the M7 straps (no marker in a judged rule, 99 windows), LVS passes | met |
+| SLVT share | at most 25% of cells | run 8: 10.52% of 58,954 | met so far |
+| RVT share after the ECO | at least 30%, SLVT at most 25% | run 8: 73.19% RVT, 6.20% SLVT of 58,954 after the Vt-recovery ECO on its final database, which is not closed (60.47% and 10.52% before; `make check-layout`) | measured, not closed |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | run 8: 1.97% (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | run 8: 81.4 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
 | Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 63,454 routed | recorded |
-| TT leakage before and after the ECO | reported | cells 149.21 uW before and 122.05 uW after the Vt-recovery ECO on run 6's database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`, `runs/r06-eco.rst`) | measured, not closed |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from the Vt-recovery ECO's database of run 6 by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets) | built, not closed |
+| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 58,954 routed in run 8 | recorded |
+| TT leakage before and after the ECO | reported | run 8: cells 152.95 uW before and 125.48 uW after the Vt-recovery ECO on its final database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`) | measured, not closed |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from the Vt-recovery ECO's database of run 6 by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets); not yet built from run 8 | built, not closed |
 
 ## What is closed and what is open
 
@@ -75,47 +80,47 @@ Closed:
   with repair after the tree and on global-route parasitics, and the early
   sign-off passing on the placed database;
 - a detailed route that runs to its own end with no violation left, and
-  sign-off's routing, LVS and electrical checks passing on run 6's database;
-- timing: the ECO stage's Vt swaps closed setup and hold on run 6's routed
-  database without new wiring, and sign-off's slack check passes at every
-  corner in both modes (`runs/r06-eco.rst`);
-- a whole sign-off run in both modes on run 6's routed database, with every
-  miss listed in `signoff/pending`, and the project's own checks on the same
-  database;
-- static IR drop and power on run 6's routed database;
+  sign-off's routing, LVS and electrical checks passing on runs 6 and 8;
+- DRC: the power grid joins the M6 straps to M8 through M7 straps, and
+  sign-off's DRC check passes on run 8's routed GDS and on the GDS of its
+  Vt-recovery ECO (run 6, with stacked M5 to M8 vias, had markers of
+  M6.W.2 and V7.M7.EN.1 there);
+- hold at every corner in both modes on run 8 after the ECO stage's Vt
+  swaps, and setup and hold on run 6 after its ECO (`runs/r06-eco.rst`);
+- whole sign-off runs in both modes on the routed databases of runs 6 and
+  8, with every miss listed in `signoff/pending`;
+- static IR drop and power on run 8's routed database;
 - the Vt-recovery ECO as a make stage with its own sign-off configuration,
   which keeps the cells around failing endpoints and rechecks the whole
-  design after its swaps, and the hand-off views with their checks and the
-  integration notes (`doc/integration.rst`), each run on run 6's database
-  after its timing ECO.
+  design after its swaps; on run 8 it passes the frozen-design check and
+  DRC, and adds no timing miss. The hand-off views with their checks and
+  the integration notes (`doc/integration.rst`) were run on run 6's
+  database after its timing ECO.
 
 Open, with their rows in `signoff/pending`:
 
-- clock tree: port-register skew is over its limit at every corner in run 6,
-  led by the fill port's `held_line`, and four table registers see 62.7 ps
-  of clock slew at TT. Every clock buffer is SLVT already, so no Vt swap can
-  speed a late branch. On run 8's placement, a tree stage that feeds no lift
-  buffer from a clock gate's net left the port registers within 28.0 ps of
-  their mean at SS and the register clock slew at 50.5 ps at TT, on
-  placement parasitics, and the port registers within 27.5 ps on
-  global-route parasitics, where the sense exit registers' clock slew is
-  73.1 ps at SS and 56.2 ps at FF (the plan, "Clocks, scan and Vt";
-  `runs/r08-m7-straps.rst`). It is the flow's tree stage now, but no
-  detailed-routed run has it yet; run 8 was built with run 6's stage;
-- DRC: 82 markers of M6.W.2 and 12 of V7.M7.EN.1 at the power grid's stacked
-  M5 to M8 vias, whose M6 and M7 landings are 1.5 um tall. The flow now joins
-  the M6 straps to M8 through M7 straps, with M6 landings 288 nm tall.
-  Sign-off's DRC check alone passes on run 8's placed database with that
-  grid, on two draws of 99 windows. Run 8, the first routed run with it,
-  routed to zero router violations, but its GDS has not been through
-  sign-off's DRC yet;
+- setup: on run 8, four endpoints of the blue voltage-code stage miss by up
+  to 25.9 ps at SS after the ECO's Vt swaps. Every cell on the path is SLVT
+  and its capture clock arrives 77.5 ps before its launch clock. The tree
+  stage now gives such registers useful skew after repair, where their
+  outgoing paths and hold allow it (the plan, "Clocks, scan and Vt"); no
+  routed run has it yet;
+- clock tree: on run 8, built with run 6's tree stage, the port registers
+  are up to 62.8 ps at SS and 42.8 ps at TT from the mean clock arrival of
+  all registers (at most 42.1), and 40 sense exit registers see up to
+  75.8 ps of clock slew at TT (at most 60). Sign-off measures the port
+  registers from the mean of all registers, not from their own mean, which
+  the tree stage balances them to. The flow's present tree stage left them
+  37.1 ps from that mean after balancing and 45.4 ps on global-route
+  parasitics on run 8's placement, and now ends delay chains in front of
+  more than twelve registers with a BUFx6f; no routed run has it yet
+  (`runs/r08-m7-straps.rst`);
 - the ECO stage's rerouting path, for misses that Vt swaps cannot close, has
   not completed a route: its router sweeps the whole design in each early
-  iteration, about an hour each on run 6;
-- the Vt-recovery ECO (`make vt_eco`, `signoff/dmu_vt.toml`) and the hand-off
-  views (`make handoff`, `doc/integration.rst`) pass on run 6's database after
-  its timing ECO, but that database is not closed, so their sign-off stays
-  open with the same clock and DRC misses;
+  iteration, about an hour each. It now repairs hold only where hold misses
+  its margin, which in run 8 would have saved 153 new hold cells;
+- the Vt-recovery ECO's sign-off, the hand-off views and the leakage and Vt
+  mix figures rest on databases that are not closed;
 - the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
 
 ## Building and testing
