@@ -397,6 +397,24 @@ clock gate whose scan enable is held at 1, so it left 6,912 endpoints untimed,
 those that the registers behind the gates capture or feed. Sign-off times
 them.
 
+Check results on run 8
+~~~~~~~~~~~~~~~~~~~~~~
+
+The views were also built from the Vt-recovery ECO's database of run 8, whose
+final database misses setup by 25.9 ps at four internal endpoints and the
+port-register skew, and checked in the same way (``make handoff
+handoff-check`` with ``HANDOFF_DB`` set to that database, 10 minutes for the
+views on four threads). The abstract check passed with 998 pins and both
+supplies on M9, 12 shapes each, and the SPEF check at every corner, with
+parasitics for all 60,791 nets that join two or more pins or ports. The
+timing check failed at one interface: the sense exit's setup at SS is
+-22.9 ps in the model (run 6: +0.9 ps). Its hold at SS is 155.0 ps, and at
+FF its setup and hold are 148.8 and 66.7 ps. Run 8's sense exit registers
+are its latest port registers, up to 62.8 ps after the mean clock arrival
+at SS, and the output budget counts from that mean. Every other interface
+passed at SS and FF, with hold of at least 22.9 ps (compensation write in,
+at FF).
+
 What the views rest on
 ----------------------
 

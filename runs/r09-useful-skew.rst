@@ -1,0 +1,84 @@
+Run 9: the flow's tree stage with useful skew, on run 8's placement
+===================================================================
+
+Run 9 takes run 8's placed database (the same synthesized netlist,
+floorplan with the M7 straps and placement; the place stage's inputs have
+not changed since run 8, and the stage hashes matched) through the flow's
+tree stage at commit ``c12fc49``: run 6's tree stage with no lift buffer
+and no moved pin on a net that a clock gate drives, a BUFx2 first and a
+stronger last buffer in each delay chain (BUFx4f in front of more than four
+registers, BUFx6f in front of more than twelve), useful skew after repair,
+and a second repair (the plan, "Clocks, scan and Vt"). The tree ran on 8
+threads.
+
+Tree
+----
+
+The stage took 21.4 min. Its report on placement parasitics, ``clk`` only:
+
+.. code-block:: text
+
+   After balancing
+   slow    clk     10398 registers, insertion delay mean 341.3 ps, 308.2 to 378.3 ps, spread 70.1 ps
+   slow    clk       879 port registers, mean 362.1 ps, 333.2 to 378.3 ps, spread 45.1 ps,
+                     worst 28.9 ps from their mean, 37.0 ps from the mean of all registers
+   typical clk       879 port registers, ... worst 16.0 ps from their mean, 24.2 ps from the mean of all registers
+   fast    clk       879 port registers, ... worst 10.7 ps from their mean, 21.3 ps from the mean of all registers
+   Useful skew at u_blue.u_lane.voltage_code.sum_4[33]$_DFF_P_: setup -37.0 ps, outgoing 321.5 ps, hold 66.8 ps at FF: 2 buffers
+   Useful skew at u_blue.u_lane.voltage_code.sum_4[35]$_DFF_P_: setup -27.3 ps, outgoing 305.9 ps, hold 42.0 ps at FF: 1 buffers
+   Useful skew at u_blue.u_lane.voltage_code.sum_4[31]$_DFF_P_: setup -24.2 ps, outgoing 324.7 ps, hold 55.3 ps at FF: 1 buffers
+   Useful skew at u_green.u_lane.divider.stage[2].carry.remainder[8]$_DFF_P_: setup -16.7 ps, outgoing 393.3 ps, hold 76.9 ps at FF: 1 buffers
+   Worst clock slew at a register, typical corner: 48.1 ps at u_sense.u_exit_data.data_out[197]$_DFF_P_/CLK
+   After repair
+   slow setup WNS     -7.6 ps  TNS      -26.3 ps  5 failing endpoints
+   slow hold  WNS      6.0 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      4.8 ps  TNS        0.0 ps  0 failing endpoints
+
+The same stage without useful skew and with a BUFx4f at the end of the
+sense exit chain left setup at -37.0 ps after repair on this placement, and
+the sense exit registers' clock slew at 50.5 ps at TT (``runs/r08-m7-straps.rst``,
+the fifth tree trial). The blue voltage-code sum registers that run 8's ECO
+could not close are the three that took useful skew here.
+
+Global route
+------------
+
+The stage took 15.6 min on 8 threads. No overflow, 778.3 mm of wire (run 8:
+781.0 mm). After repair on global-route parasitics:
+
+.. code-block:: text
+
+   Cells 58835, cell area 8776 um2, LVT 17183, RVT 35611, SLVT 6041 (10.3% SLVT, limit 25%)
+   slow setup WNS    -44.0 ps  TNS     -250.3 ps  15 failing endpoints
+   slow hold  WNS     13.8 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      0.2 ps  TNS        0.0 ps  0 failing endpoints
+
+Run 8 had -65.6 ps at 21 endpoints here, and the same tree stage without
+useful skew -52.0 ps at 23. The tree on global-route parasitics, from the
+global-routed database in a session of its own (``clk`` only):
+
+.. code-block:: text
+
+   slow    clk     10398 registers, insertion delay mean 354.4 ps, 312.2 to 402.7 ps, spread 90.5 ps
+   slow    clk       879 port registers, mean 369.4 ps, 342.2 to 400.4 ps, spread 58.3 ps,
+                     worst 31.1 ps from their mean, 46.0 ps from the mean of all registers
+   fast    clk       879 port registers, mean 229.8 ps, 214.0 to 261.2 ps, spread 47.2 ps,
+                     worst 31.4 ps from their mean, 36.1 ps from the mean of all registers
+   Worst clock slew at a register, slow corner: 67.6 ps at u_sense.u_exit_data.data_out[197]$_DFF_P_/CLK
+   Worst clock slew at a register, fast corner: 55.6 ps at u_sense.u_exit_data.data_out[197]$_DFF_P_/CLK
+
+The port registers stand 46.0 ps from the mean of all registers at SS,
+against sign-off's 42.1 ps. The 46 port registers more than 25 ps after
+the mean are mostly at the ends of delay chains that the port pass put in
+front of early port registers (``clkbuf_delay_*``; six hang on a lift
+buffer), among them the fill
+port's ``held_line``, the pixel output registers and ``pix_out_valid``: the
+pass delays the early ones towards the port registers' own mean, 20.8 ps
+above the mean of all registers at placement, and global-route wires add
+more. The sense exit registers' clock slew is 67.6 ps at SS (run 8's tree:
+115.8 ps), with a BUFx6f at the end of their chain.
+
+Detailed route
+--------------
+
+The route stage started on 14 threads straight after global route.

@@ -24,8 +24,11 @@ the sign-off record. Run 6 before it closed setup and hold by its ECO's Vt
 swaps but had DRC markers at the old grid's stacked vias. The Vt-recovery
 ECO on run 8 recovered 18% of the cells' TT leakage without a timing
 change, and its sign-off passes DRC and the frozen-design check. The tree
-stage has since changed for run 9 (useful skew, stronger chain ends); no
-routed run has it yet. The run records in `runs/` give the causes and the
+stage has since changed (useful skew, stronger chain ends). Run 9 took it
+from run 8's placement through global route with no overflow and setup at
+-44.0 ps (run 8: -65.6 ps), but with the port registers 46.0 ps from the
+mean at SS there; its detailed route had not ended at this commit
+(`runs/r09-useful-skew.rst`). The run records in `runs/` give the causes and the
 next changes.
 
 ## Targets
@@ -60,7 +63,7 @@ runs of runs 6 and 8.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
 | Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 58,954 routed in run 8 | recorded |
 | TT leakage before and after the ECO | reported | run 8: cells 152.95 uW before and 125.48 uW after the Vt-recovery ECO on its final database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`) | measured, not closed |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built from the Vt-recovery ECO's database of run 6 by `make handoff`; `make handoff-check` passes (abstract, SPEF, Liberty against the port budgets); not yet built from run 8 | built, not closed |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from the Vt-recovery ECO's databases of runs 6 and 8; `make handoff-check` passes on run 6's views (abstract, SPEF, Liberty against the port budgets) and fails on run 8's at the sense exit, setup -22.9 ps at SS in the model | open |
 
 ## What is closed and what is open
 
