@@ -720,7 +720,7 @@ Three more changes were tried on run 8's placement for run 9:
    global-route parasitics. Moving each tree buffer, parents first, to the
    point between its driver and its loads that makes its longest wire the
    shortest moved 123 buffers and removed that slew, but it left the port
-   registers 47.3 ps from the mean after the tree builder, against 40.6 ps
+   registers 47.3 ps from the mean after the tree builder, against 40.5 ps
    without it, and 71.4 ps after balancing, against 37.1 ps. Sign-off
    counted 10,489 pins in its clock slew check, the number of registers,
    so it judges the register clock pins and not the tree cell inputs, and
