@@ -739,6 +739,20 @@ Three more changes were tried on run 8's placement for run 9:
    routed ECO's Vt swaps, on an all-SLVT path whose capture clock came
    77.5 ps before its launch clock.
 
+With these, run 9's tree stage left the port registers 37.0 ps from the
+mean of all registers at SS after balancing, and 46.0 ps on global-route
+parasitics, where most of the late ones sit at the ends of delay chains that
+the port pass put in front of early port registers. The port pass was then
+tried once more with the mean of all registers as its target and no other
+change, from the same placement to global route on one thread. After
+balancing the port registers stood 30.1, 18.1 and 13.7 ps from the mean at
+SS, TT and FF (run 9: 37.0, 24.2 and 21.3 ps), but on global-route
+parasitics 39.1 ps at SS and 44.6 ps at FF (run 9: 46.0 and 36.1 ps), with
+hold 2.4 ps short at FF at three endpoints after repair. Neither target
+keeps every corner within 42.1 ps on global-route parasitics, so the stage
+keeps its own mean for now; the next change has to act on the registers
+that global routing moves, not on the placement figures alone.
+
 The last buffer of a delay chain in front of more than twelve registers is
 now a BUFx6f. Run 8's sense exit registers, 20 on a BUFx4f at the end of a
 chain, saw 75.8 ps of clock slew at TT at sign-off, the worst of the run.
