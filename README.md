@@ -140,9 +140,9 @@ This runs the model's self-test, the function checks of `signoff`
 (lock, design, bench, coverage, mutants), the flow through placement with its
 checks, the floorplan check and the early sign-off. A run in a fresh clone
 took about 18 minutes on this 15-core machine when it was otherwise idle
-(commit `3a2145a`). Fresh clones of commits `8f586e8`, `d695f99` and
-`6cc6410` passed too, in 75, 31 and 35 minutes at low priority beside other
-runs.
+(commit `3a2145a`). Fresh clones of commits `8f586e8`, `d695f99`,
+`6cc6410` and `9fb2748` passed too, in 75, 31, 35 and 91 minutes at low
+priority beside other runs (the last beside a 14-thread detailed route).
 
 Other targets:
 
