@@ -81,4 +81,50 @@ more. The sense exit registers' clock slew is 67.6 ps at SS (run 8's tree:
 Detailed route
 --------------
 
-The route stage started on 14 threads straight after global route.
+The router ran unbounded on 14 threads and left no violation after eight
+iterations, in 2 h 32 min, with a peak of 31.7 GB:
+
+.. code-block:: text
+
+   Number of violations = 16139   (36.2 min)
+   Number of violations = 1692    (60.4 min)
+   Number of violations = 848     (30.0 min)
+   Number of violations = 12      (14.1 min)
+   Number of violations = 5
+   Number of violations = 1
+   Number of violations = 1
+   Number of violations = 0
+
+Run 8's router took 2 h 55 min through 16,439, 1,733 and 775 violations.
+
+ECO
+---
+
+On the routed database's extracted parasitics, and after the stage's Vt
+swaps (34):
+
+.. code-block:: text
+
+   Routed database, on extracted parasitics
+   slow setup WNS    -19.4 ps  TNS      -68.0 ps  5 failing endpoints
+   slow hold  WNS     -5.0 ps  TNS       -6.0 ps  2 failing endpoints
+   fast hold  WNS     -5.1 ps  TNS      -18.6 ps  9 failing endpoints
+   After the Vt swaps
+   slow setup WNS     -9.1 ps  TNS      -24.8 ps  4 failing endpoints
+   slow hold  WNS     10.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+   Hold met (worst 2.01 ps) after the setup repair, so no hold repair
+   Repair: 11 cells added, 20 resized, 0 removed, after 2.5 min
+   After repair, before routing
+   slow setup WNS      5.1 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+   Nets changed: 85, of which 74 still had wiring, now dropped
+
+Run 8 was at -37.7 ps before and -25.9 ps after its swaps. Here the swaps
+left 9.1 ps at four endpoints, so the stage went on to its rerouting path,
+now without hold repair: 11 new cells (8 HB1xp67, 2 BUFx6f, 1 BUFx2) and 20
+resized ones met setup and hold on the mixed parasitics before routing. Its
+router was in its first iteration at this writing, and the final stage,
+sign-off, the Vt-recovery ECO and the hand-off views were to follow it in
+one chain (``make final``, then ``make signoff``). None of them had ended
+at this commit.

@@ -27,8 +27,11 @@ change, and its sign-off passes DRC and the frozen-design check. The tree
 stage has since changed (useful skew, stronger chain ends). Run 9 took it
 from run 8's placement through global route with no overflow and setup at
 -44.0 ps (run 8: -65.6 ps), but with the port registers 46.0 ps from the
-mean at SS there; its detailed route had not ended at this commit
-(`runs/r09-useful-skew.rst`). The run records in `runs/` give the causes and the
+mean at SS there. Its detailed route ended with no violation in 2 h 32 min,
+and on the routed database the ECO stage's Vt swaps took setup from -19.4
+to -9.1 ps at SS and hold from -5.1 to +2.0 ps at FF; the stage's rerouting
+path, for the four misses left, and everything after it had not ended at
+this commit (`runs/r09-useful-skew.rst`). The run records in `runs/` give the causes and the
 next changes.
 
 ## Targets
@@ -106,8 +109,10 @@ Open, with their rows in `signoff/pending`:
   to 25.9 ps at SS after the ECO's Vt swaps. Every cell on the path is SLVT
   and its capture clock arrives 77.5 ps before its launch clock. The tree
   stage now gives such registers useful skew after repair, where their
-  outgoing paths and hold allow it (the plan, "Clocks, scan and Vt"); no
-  routed run has it yet;
+  outgoing paths and hold allow it (the plan, "Clocks, scan and Vt"). Run 9,
+  with it, missed by 19.4 ps at five endpoints after routing and by 9.1 ps
+  at four after the ECO's Vt swaps; its ECO's rerouting path had not ended
+  at this commit;
 - clock tree: on run 8, built with run 6's tree stage, the port registers
   are up to 62.8 ps at SS and 42.8 ps at TT from the mean clock arrival of
   all registers (at most 42.1), and 40 sense exit registers see up to
@@ -121,7 +126,8 @@ Open, with their rows in `signoff/pending`:
 - the ECO stage's rerouting path, for misses that Vt swaps cannot close, has
   not completed a route: its router sweeps the whole design in each early
   iteration, about an hour each. It now repairs hold only where hold misses
-  its margin, which in run 8 would have saved 153 new hold cells;
+  its margin, which in run 8 would have saved 153 new hold cells; on run 9
+  it added 11 cells and resized 20;
 - the Vt-recovery ECO's sign-off, the hand-off views and the leakage and Vt
   mix figures rest on databases that are not closed;
 - the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
