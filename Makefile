@@ -24,9 +24,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE_ROUTE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
   X*xp*_ASAP7* HAxp5* SDF* ICG* DFFHQx4*
 
-# Threads of every flow stage, and of detailed routing
+# Threads of every flow stage, of detailed routing and of the ECO's
+# detailed route. The router's result depends on its thread count, so each
+# count is pinned: run 9 routed on 14 threads and its ECO routed on 9.
 THREADS ?= 8
 ROUTE_THREADS ?= 14
+ECO_ROUTE_THREADS ?= 9
 
 ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(THREADS) \
@@ -123,7 +126,7 @@ $(STAMPS)/route: $(STAMPS)/groute $(STAMPS)/route.hash
 # reads the routed database
 $(STAMPS)/eco: $(STAMPS)/route $(STAMPS)/eco.hash
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco DMU_ROUTE_THREADS=$(ROUTE_THREADS)
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco DMU_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	cp $(BUILD)/eco.sdc $(RESULTS)/5_route.sdc
 	touch $@

@@ -97,6 +97,37 @@ iterations, in 2 h 32 min, with a peak of 31.7 GB:
 
 Run 8's router took 2 h 55 min through 16,439, 1,733 and 775 violations.
 
+The clock tree on the routed database's extraction (the ECO stage's
+``eco_routed.spef``), read in a session of its own with the flow's clock
+summary (``dmu_clock_summary``), ``clk`` only:
+
+.. code-block:: text
+
+   slow    clk     10398 registers, insertion delay mean 310.2 ps, 271.9 to 359.1 ps, spread 87.2 ps
+   slow    clk       879 port registers, mean 326.6 ps, 293.2 to 347.3 ps, spread 54.1 ps,
+                     worst 33.4 ps from their mean, 37.1 ps from the mean of all registers
+   fast    clk     10398 registers, insertion delay mean 199.3 ps, 169.2 to 257.1 ps, spread 87.8 ps
+   fast    clk       879 port registers, mean 205.2 ps, 190.4 to 228.7 ps, spread 38.2 ps,
+                     worst 23.4 ps from their mean, 29.3 ps from the mean of all registers
+   Worst clock slew at a register, slow corner: 57.3 ps at u_sense.u_exit_data.data_out[197]$_DFF_P_/CLK
+   Worst clock slew at a register, fast corner: 46.0 ps at u_sense.u_exit_data.data_out[197]$_DFF_P_/CLK
+
+On extracted wires the port registers stand within sign-off's 42.1 ps at
+SS and FF (TT is not loaded in that session), 8.9 ps better at SS than on
+global-route parasitics, and the worst register clock slew is 57.3 ps at
+SS; run 8's final database read 105.5 ps at SS for 76.5 ps at TT.
+
+A clock repair step for the ECO stage was tried on this database in a
+scratch session, not in the flow: each port register more than 32 ps from
+the mean moved its clock pin up its delay chain to the net whose arrival
+was within 25 ps. It moved 32 registers, and on the same parasitics
+(changed nets unannotated) the worst port register read 44.1 ps from the
+mean at SS, up from 37.1: twelve pixel-output registers had moved from a
+BUFx4f chain end onto the BUFx2 ahead of it, which then drove them all.
+Since the routed figures are already within the limit, the step was not
+put into the flow; a repair of this kind would bypass a chain buffer in
+place of moving pins onto a weaker one.
+
 ECO
 ---
 
@@ -126,5 +157,10 @@ now without hold repair: 11 new cells (8 HB1xp67, 2 BUFx6f, 1 BUFx2) and 20
 resized ones met setup and hold on the mixed parasitics before routing. Its
 router was in its first iteration at this writing, and the final stage,
 sign-off, the Vt-recovery ECO and the hand-off views were to follow it in
-one chain (``make final``, then ``make signoff``). None of them had ended
-at this commit.
+one chain (``make final``, then ``make signoff``). That chain died with
+its session in the router's first iteration. The ECO stage was then run
+again from the routed database, with the same inputs, its router on 9
+threads (``ECO_ROUTE_THREADS``), followed by the same chain. Its Vt swaps
+and repair before routing repeated the figures above. Its router's first
+iteration took 54 min and left 834 violations; the second sweeps the whole
+design again, at about the same pace.
