@@ -87,6 +87,23 @@ set margins {3.0 2.0}
 set vt_swaps [dmu_vt_repair max $margins 3]
 incr vt_swaps [dmu_vt_repair min $margins 3]
 note [format "Vt swaps: %d, after %s min" $vt_swaps [minutes]]
+
+# Then give registers still short of setup useful skew by slower twins of
+# the clock buffers in front of them, which needs no new wiring either. On
+# run 9's routed database the data-path swaps left four endpoints of the
+# blue voltage-code stage at up to -9.1 ps, every cell on their paths SLVT,
+# and the stage's rerouting path, whose repair read +5.1 ps before
+# routing, ended at -15.0 ps after 2 h 25 min of routing.
+# A clock swap may take hold at the registers behind the buffer down to
+# 0 ps, and Vt swaps of the data paths then restore the hold margin where
+# setup allows it.
+set skew_swaps [dmu_vt_skew [list [lindex $margins 0] 0.0] 24 60.0]
+note [format "Clock Vt swaps for useful skew: %d, after %s min" $skew_swaps [minutes]]
+if {$skew_swaps} {
+  set vt_swaps [dmu_vt_repair min $margins 3]
+  incr vt_swaps [dmu_vt_repair max $margins 3]
+  note [format "Vt swaps after the clock swaps: %d, after %s min" $vt_swaps [minutes]]
+}
 note "After the Vt swaps"
 dmu_timing_summary $summary
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]

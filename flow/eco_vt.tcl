@@ -69,6 +69,19 @@ proc dmu_vt_slack {inst side} {
   return $worst
 }
 
+# Return the worst slack of a check at an instance's output pins
+proc dmu_vt_own_slack {inst side} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Return the instances on a path's data part that may change flavor: no
 # clock gate, SRAM, tie or filler, and nothing that drives a clock net
 proc dmu_vt_path_cells {path} {
@@ -157,9 +170,16 @@ proc dmu_vt_repair {side margins rounds} {
             dict set refused $name 1
             continue
           }
+          set own_before [dmu_vt_own_slack $inst $side]
           replace_cell $inst $twin
-          if {[dmu_vt_slack $inst $guard_side] < min($room, $guard_margin) \
-            || [get_property $pin slack_$side] <= $before} {
+          # A swap stands where the endpoint gains, or where it holds and
+          # the cell's own output gains: where several paths meet at the
+          # endpoint, one swap alone moves only one of them (run 9's blue
+          # sum_4[34] had three launching registers within 3 ps)
+          set after [get_property $pin slack_$side]
+          set gained [expr {$after > $before || \
+            ($after >= $before - 0.01 && [dmu_vt_own_slack $inst $side] > $own_before + 0.5)}]
+          if {[dmu_vt_slack $inst $guard_side] < min($room, $guard_margin) || !$gained} {
             replace_cell $inst $master
             dict set refused $name 1
             continue
@@ -172,6 +192,138 @@ proc dmu_vt_repair {side margins rounds} {
     puts [format "Vt repair of %s, round %d: %d paths under the margin, %d swaps" \
       [expr {$side eq "max" ? "setup" : "hold"}] $round $seen $changed]
     if {!$changed} break
+  }
+  return $swaps
+}
+
+# Return the register instances that a clock buffer's output reaches,
+# through buffers only, or "" when it reaches a clock gate, an SRAM, a port
+# or more than a number of registers
+proc dmu_vt_clock_registers {inst limit} {
+  set registers {}
+  set pending [list [sta::sta_to_db_inst $inst]]
+  while {[llength $pending]} {
+    set pending [lassign $pending db_inst]
+    set net [[$db_inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending $load
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend registers [$load getName]
+      } else {
+        return ""
+      }
+    }
+    if {[llength $registers] > $limit} {
+      return ""
+    }
+  }
+  return $registers
+}
+
+# Return {setup hold} of the worst slack that some registers launch (at
+# their outputs) and capture (at their data inputs), at every corner
+proc dmu_vt_register_slacks {names} {
+  set setup 1e30
+  set hold 1e30
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[sta::is_clock $pin]} continue
+      set direction [get_property $pin direction]
+      foreach side {max min} {
+        set slack [get_property $pin slack_$side]
+        if {![string is double -strict $slack]} continue
+        if {$side eq "max" && $direction eq "output"} {
+          set setup [expr {min($setup, $slack)}]
+        } elseif {$side eq "min" && $direction eq "input"} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Useful skew by Vt swaps on the clock network, which need no new wiring.
+# For each register that misses setup at SS by a margin, the buffers on its
+# clock path that reach only a few registers (no port register, clock gate
+# or SRAM) take slower twins, one flavor at a time, which delays its
+# capture clock. A swap stands only where the endpoint gains, the registers
+# behind the buffer keep the lesser of their slack before and the margins
+# on the paths they launch (setup) and capture (hold), and their clock slew
+# at SS stays within a limit. Return the number of swaps.
+proc dmu_vt_skew {margins max_registers slew_limit} {
+  lassign $margins setup_margin hold_margin
+  set ports {}
+  foreach name [dmu_port_registers] {
+    dict set ports $name 1
+  }
+  set keys(-scenes) slow
+  set scenes [sta::parse_scenes_or_all keys]
+  set ends {}
+  foreach path [dmu_vt_failing slow max $setup_margin 200] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    lappend ends [get_full_name $pin]
+  }
+  set swaps 0
+  foreach end $ends {
+    set pin [get_pins $end]
+    set clock_pin [[$pin instance] find_pin CLK]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} continue
+    set here $clock_pin
+    while {1} {
+      set driver ""
+      set iterator [[$here net] pin_iterator]
+      while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_driver]} {
+          set driver $other
+        }
+      }
+      $iterator finish
+      if {$driver eq "" || [$driver is_top_level_port]} break
+      set buffer [$driver instance]
+      if {![string match BUF* [get_property $buffer ref_name]]} break
+      set registers [dmu_vt_clock_registers $buffer $max_registers]
+      if {![llength $registers]} break
+      set port 0
+      foreach name $registers {
+        if {[dict exists $ports $name]} {
+          set port 1
+        }
+      }
+      if {$port} break
+      set here [$buffer find_pin A]
+      lassign [dmu_vt_register_slacks $registers] setup_before hold_before
+      while {[get_property $pin slack_max] < $setup_margin} {
+        set master [get_property $buffer ref_name]
+        set twin [dmu_vt_twin $master -1]
+        if {$twin eq ""} break
+        set before [get_property $pin slack_max]
+        replace_cell $buffer $twin
+        lassign [dmu_vt_register_slacks $registers] setup_after hold_after
+        set slew 0.0
+        foreach name $registers {
+          set slew [expr {max($slew, [dmu_pin_slew [[get_cells $name] find_pin CLK] $scenes])}]
+        }
+        if {[get_property $pin slack_max] <= $before || $slew > $slew_limit || \
+          $setup_after < min($setup_before, $setup_margin) || $hold_after < min($hold_before, $hold_margin)} {
+          replace_cell $buffer $master
+          break
+        }
+        puts [format "Clock Vt swap %s %s -> %s for %s: %.1f -> %.1f ps, %d registers behind it" \
+          [get_full_name $buffer] $master $twin $end $before [get_property $pin slack_max] [llength $registers]]
+        incr swaps
+      }
+      if {[get_property $pin slack_max] >= $setup_margin} break
+    }
   }
   return $swaps
 }
