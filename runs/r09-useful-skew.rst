@@ -161,6 +161,93 @@ one chain (``make final``, then ``make signoff``). That chain died with
 its session in the router's first iteration. The ECO stage was then run
 again from the routed database, with the same inputs, its router on 9
 threads (``ECO_ROUTE_THREADS``), followed by the same chain. Its Vt swaps
-and repair before routing repeated the figures above. Its router's first
-iteration took 54 min and left 834 violations; the second sweeps the whole
-design again, at about the same pace.
+and repair before routing repeated the figures above. The router assigned
+tracks to every net again and swept the whole design in each of its first
+two iterations; it ended with no violation after five, in 2 h 22 min on 9
+threads (834, 616, 615, 10, 0), with no marker and no antenna miss. On the
+ECO database's extraction:
+
+.. code-block:: text
+
+   After the ECO, on extracted parasitics
+   Cells 58846, cell area 8776 um2, LVT 17160, RVT 35636, SLVT 6050 (10.3% SLVT, limit 25%)
+   slow setup WNS    -15.0 ps  TNS      -39.2 ps  4 failing endpoints
+   slow hold  WNS     10.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      1.7 ps  TNS        0.0 ps  0 failing endpoints
+   ECO finished after 146.3 min
+
+The repair that read +5.1 ps on global routes of the changed nets ended
+6 ps worse than the Vt swaps alone once those nets were routed. The final
+stage ran on this database (the same four blue voltage-code endpoints at
+-15.0 ps); its sign-off chain was stopped in the Vt-recovery ECO, since
+the ECO stage had changed by then (below).
+
+ECO stage with clock Vt swaps
+-----------------------------
+
+The four endpoints left after the data-path swaps capture at
+``u_blue.u_lane.voltage_code.sum_4[31..35]``, three of them behind the
+useful-skew buffers of the tree stage, and launch from
+``shift_3[0..4]``, LVT registers on a leaf whose buffer reads 91.9 ps of
+delay (a long wire in front of it). Two changes to the ECO stage's swaps
+(commit ``ace41a1``), both without new wiring:
+
+- a data-path swap also stands where the endpoint keeps its slack and the
+  cell's own output gains, so that the several launching registers of one
+  endpoint (sum_4[34] had three within 3 ps) can each take a faster twin;
+- useful skew by slower twins of the clock buffers in front of a register
+  still short of setup, where the buffer reaches at most 24 registers, no
+  port register, clock gate or SRAM, the registers behind it keep their
+  setup and hold slack or the margins, and their clock slew stays under
+  60 ps at SS; Vt swaps of the data paths then restore the hold margin.
+
+In a scratch session on the routed database's extraction, with the
+stage's own procedures:
+
+.. code-block:: text
+
+   Vt swaps: 36
+   After the Vt swaps
+   slow setup WNS     -3.8 ps  TNS       -4.8 ps  2 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+   Clock Vt swap clkbuf_skew_49219546 BUFx2_ASAP7_75t_SL -> BUFx2_ASAP7_75t_L for sum_4[35]: -3.8 -> -0.5 ps
+   Clock Vt swap clkbuf_skew_49219546 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R for sum_4[35]: -0.5 -> 5.1 ps
+   Clock Vt swap clkbuf_leaf_244_clk_regs BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L for sum_4[34]: -1.1 -> 5.4 ps, 20 registers behind it
+   Clock Vt swap clkbuf_skew_49319547 BUFx2_ASAP7_75t_SL -> BUFx2_ASAP7_75t_L for sum_4[31]: 0.9 -> 4.2 ps
+   Vt repair of hold, round 1: 1 paths under the margin, 1 swaps
+   slow setup WNS      3.4 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     10.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+
+Setup and hold close there with the route stage's wiring, so the stage
+takes its Vt-only path. The ECO stage at that commit then ran from run 9's
+routed database in a build of its own.
+
+Final database
+--------------
+
+The ECO stage at commit ``ace41a1`` ran from run 9's routed database (the
+route stage's inputs unchanged, so its hashes matched) on 6 threads and
+took its Vt-only path in 3.5 min: 36 data-path swaps, 4 clock swaps and 1
+more hold swap. Its report on the ECO database's fresh extraction, and the
+final stage's report on the final database:
+
+.. code-block:: text
+
+   After the ECO, on extracted parasitics
+   Cells 58835, cell area 8776 um2, LVT 17150, RVT 35638, SLVT 6047 (10.3% SLVT, limit 25%)
+   slow setup WNS      3.4 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     10.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast setup WNS    180.1 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.0 ps  TNS        0.0 ps  0 failing endpoints
+   slow    clk       879 port registers, mean 326.6 ps, 293.2 to 347.3 ps, spread 54.1 ps,
+                     worst 33.4 ps from their mean, 37.0 ps from the mean of all registers
+
+.. figure:: r09-routed.png
+
+   Run 9's final database, M3 to M7 (the route stage's wiring).
+
+.. figure:: r09-clock-tree.png
+
+   Run 9's clock trees on the final database.
+
