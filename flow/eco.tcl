@@ -88,6 +88,11 @@ set vt_swaps [dmu_vt_repair max $margins 3]
 incr vt_swaps [dmu_vt_repair min $margins 3]
 note [format "Vt swaps: %d, after %s min" $vt_swaps [minutes]]
 
+# Repair slew over the flow's bound first, then setup and hold, since a
+# faster twin can take hold below its margin
+set slew_swaps [dmu_vt_slew_repair 300.0 [lindex $margins 1]]
+note [format "Vt swaps for slew over 300 ps at SS: %d, after %s min" $slew_swaps [minutes]]
+
 # Then give registers still short of setup useful skew by slower twins of
 # the clock buffers in front of them, which needs no new wiring either. On
 # run 9's routed database the data-path swaps left four endpoints of the

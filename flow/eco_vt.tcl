@@ -69,6 +69,30 @@ proc dmu_vt_slack {inst side} {
   return $worst
 }
 
+# Slew bound of the swaps in ps at SS, the flow constraints' max_transition.
+# Sign-off holds slew to 320 ps at SS. On run 9's routed database, hold
+# swaps to slower twins without this bound left seven pins over it, the
+# worst a hold buffer's output at 426.9 ps.
+set ::dmu_vt_slew_limit 260.0
+
+# Return the worst slew in ps at SS at an instance's output pins and at
+# the pins that they drive
+proc dmu_vt_output_slew {inst} {
+  set keys(-scenes) slow
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "output"} continue
+    set worst [expr {max($worst, [dmu_pin_slew $pin $scenes])}]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [dmu_pin_slew $load $scenes])}]
+    }
+  }
+  return $worst
+}
+
 # Return the worst slack of a check at an instance's output pins
 proc dmu_vt_own_slack {inst side} {
   set worst 1e30
@@ -171,6 +195,7 @@ proc dmu_vt_repair {side margins rounds} {
             continue
           }
           set own_before [dmu_vt_own_slack $inst $side]
+          set slew_before [dmu_vt_output_slew $inst]
           replace_cell $inst $twin
           # A swap stands where the endpoint gains, or where it holds and
           # the cell's own output gains: where several paths meet at the
@@ -179,7 +204,8 @@ proc dmu_vt_repair {side margins rounds} {
           set after [get_property $pin slack_$side]
           set gained [expr {$after > $before || \
             ($after >= $before - 0.01 && [dmu_vt_own_slack $inst $side] > $own_before + 0.5)}]
-          if {[dmu_vt_slack $inst $guard_side] < min($room, $guard_margin) || !$gained} {
+          if {[dmu_vt_slack $inst $guard_side] < min($room, $guard_margin) || !$gained || \
+            [dmu_vt_output_slew $inst] > max($slew_before, $::dmu_vt_slew_limit)} {
             replace_cell $inst $master
             dict set refused $name 1
             continue
@@ -323,6 +349,54 @@ proc dmu_vt_skew {margins max_registers slew_limit} {
         incr swaps
       }
       if {[get_property $pin slack_max] >= $setup_margin} break
+    }
+  }
+  return $swaps
+}
+
+# Repair slew by faster twins, which need no new wiring. Each pin whose
+# slew at SS is over a bound gets its driver swapped to a faster twin, one
+# flavor at a time, where hold at every corner keeps the lesser of its
+# slack before and the margin, and the slew falls. On run 9's routed
+# database seven pins stood over sign-off's 320 ps at SS, the worst the
+# output of the hold buffer hold19945 (HB4xp67, RVT) at 426.9 ps, placed by
+# hold repair on global-route parasitics. Return the number of swaps.
+proc dmu_vt_slew_repair {bound hold_margin} {
+  set keys(-scenes) slow
+  set scenes [sta::parse_scenes_or_all keys]
+  set drivers {}
+  foreach net [get_nets -hierarchical *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $outputs] != 1} continue
+    set worst 0.0
+    foreach pin [concat $outputs $loads] {
+      if {![catch {dmu_pin_slew $pin $scenes} slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $bound} {
+      dict set drivers [get_full_name [[lindex $outputs 0] instance]] $worst
+    }
+  }
+  set swaps 0
+  dict for {name worst} $drivers {
+    set inst [get_cells $name]
+    while {[dmu_vt_output_slew $inst] > $bound} {
+      set master [get_property $inst ref_name]
+      set twin [dmu_vt_twin $master 1]
+      if {$twin eq ""} break
+      set before [dmu_vt_output_slew $inst]
+      set room [dmu_vt_slack $inst min]
+      replace_cell $inst $twin
+      set after [dmu_vt_output_slew $inst]
+      if {$after >= $before || [dmu_vt_slack $inst min] < min($room, $hold_margin)} {
+        replace_cell $inst $master
+        puts [format "Slew at %s (%s): %.1f ps, swap to %s refused" $name $master $before $twin]
+        break
+      }
+      puts [format "Slew at %s: %s -> %s, %.1f -> %.1f ps" $name $master $twin $before $after]
+      incr swaps
     }
   }
   return $swaps
