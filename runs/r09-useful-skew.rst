@@ -251,3 +251,37 @@ final stage's report on the final database:
 
    Run 9's clock trees on the final database.
 
+Whole sign-off of that final database
+-------------------------------------
+
+``signoff run signoff/dmu.toml --record -j 6`` on it (with the pending rows
+for slack, clocks and record taken out for the run):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 745 s
+           fail slew/func/SS: 7 pins over; worst hold19945/Y 0.4269 ns (at most 0.32), hold19966/Y 0.3697 ns (at most 0.32)
+           fail slew/shift/SS: 7 pins over; worst hold19945/Y 0.4269 ns (at most 0.32), hold19966/Y 0.3697 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 747 s
+   PASS  clocks       16 of 16 items passed, 1430 s
+   PASS  drc          3 of 3 items passed, 2014 s
+   figures: ... setup_slack_ns=0.003402 hold_slack_ns=0.001022 ...
+   SIGNOFF FAIL dmu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: slack (setup +3.4 ps at SS, hold +1.0 ps at FF,
++5.4 ps at TT), clocks (port registers 37.0 ps from the mean, clock slew
+49.0 ps at TT, clock skew 87.8 ps), DRC, LVS, routing, IR drop (1.96%),
+power (81.1 mW) and the function checks. The seven slew misses are the
+outputs of HB4xp67 hold buffers in RVT and the pins they drive, placed by
+hold repair on global-route parasitics; they stood so in the routed
+database before the ECO (426.9 ps at hold19945/Y there too, in a scratch
+session on its extraction). The record file that this run wrote was not
+kept.
+
+The ECO stage now repairs slew over 300 ps at SS by faster twins where
+hold keeps its margin, ahead of the clock swaps, and bounds every data-path
+swap by the flow's 260 ps (commit ``38904a1``). In a scratch session on the
+routed database's extraction, 11 swaps (HB4xp67 RVT to LVT, two on to
+SLVT) left no pin over 320 ps, the worst 298.8 ps at hold19945/Y, with
+setup +3.4 ps and hold +2.0 ps as before.
+
