@@ -778,14 +778,35 @@ only if it improves its endpoint and keeps the other check, through the cell
 and the cells that drive it, at its margin or no worse than before. Cells
 with the most room on the other check go first. The margins are 3 ps for
 setup at SS and 2 ps for hold at SS and FF. Tree buffers, clock gates, SRAMs
-and tie cells keep their masters.
+and tie cells keep their masters in these swaps. A swap also stands where
+its endpoint keeps its slack and the cell's own output gains, so that each
+of several launching registers of one endpoint can take a faster twin, and
+no swap may take a slew at SS over the flow constraints' 260 ps, or over
+what it was before.
+
+Then each pin whose slew at SS is over 300 ps has its driver swapped to a
+faster twin where hold keeps its margin (sign-off allows 320 ps). Last,
+registers still short of setup get useful skew from slower twins of the
+clock buffers in front of them, where a buffer reaches at most 24 registers
+and no port register, clock gate or SRAM, where those registers keep their
+setup and hold slack (or the margin), and where their clock slew stays under
+60 ps at SS; data-path swaps then restore the hold margin. On run 9's routed
+database the data-path swaps took setup from -19.4 to -3.8 ps and hold at FF
+from -5.1 to +2.0 ps, 11 slew swaps took seven hold buffers from RVT (up to
+426.9 ps) to LVT or SLVT, and four clock swaps (three useful-skew buffers of
+the tree stage and one leaf buffer, SLVT to LVT or RVT) closed setup at
++3.4 ps, with the route stage's wiring.
 
 Where the swaps close setup and hold, the route stage's wiring and markers
 stand and the stage writes its database. Otherwise it goes on to repair
 slew, setup and hold with new and resized cells, legalizes only those, drops
-the wiring of the nets whose pins changed, and routes again. On run 6's
-routed database that router swept the whole design in every iteration, about
-an hour each, which is why the swaps come first.
+the wiring of the nets whose pins changed, and routes again. That router
+assigns tracks to every net again and sweeps the whole design in its early
+iterations. On run 9's routed database, before the clock swaps existed, the
+path added 11 cells and resized 20, read +5.1 ps on the global routes of
+the changed nets, and after 2 h 22 min of routing (no violation left) ended
+at -15.0 ps, 6 ps worse than the swaps alone. So the swaps come first, and
+the path is kept only for misses that they cannot reach.
 
 Vt recovery
 ~~~~~~~~~~~
