@@ -285,3 +285,45 @@ routed database's extraction, 11 swaps (HB4xp67 RVT to LVT, two on to
 SLVT) left no pin over 320 ps, the worst 298.8 ps at hold19945/Y, with
 setup +3.4 ps and hold +2.0 ps as before.
 
+Sign-off of the final database
+------------------------------
+
+The ECO stage at commit ``38904a1`` ran again from run 9's routed database
+and took its Vt-only path in 3.7 min: 36 data-path swaps, 11 slew swaps, 4
+clock swaps and 1 hold swap, with setup +3.4 ps at SS and hold +2.0 ps at
+FF on its fresh extraction. The final stage ran on it, and then
+``signoff run signoff/dmu.toml --record -j 6``, with no pending row left for
+``dmu``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 352 s
+   PASS  slack        36 of 36 items passed, 356 s
+   PASS  clocks       16 of 16 items passed
+   PASS  routing, lvs, ir, power, gatesim, equiv, crossings, rtl, bench, coverage
+   PASS  mutants      2 of 2 items passed, 1788 s
+   PASS  drc          3 of 3 items passed, 1814 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=8775.5 wire_length_um=6.6728e+05 power_mw=81.1 period_ns=0.8418
+            setup_slack_ns=0.003402 hold_slack_ns=0.001022 timed_endpoints=46146 ...
+   SIGNOFF PASS dmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its ``report.json``: setup +3.4 ps at SS (shift mode +800.8 ps), hold
++10.6 ps at SS, +5.4 ps at TT and +1.0 ps at FF in both modes; port
+registers 37.0 ps from the mean clock arrival (at most 42.1), clock slew
+49.0 ps at TT (at most 60), clock skew 87.8 ps, insertion delay 335.6 ps
+(``axi_clk``); 58,835 placed cells, 8,775.5 um2 of cells, utilization
+58.9%; 667.3 mm of wire; no router marker and no DRC marker in a judged
+rule (99 of 494 windows); IR drop 1.96%; 81.1 mW on the workload at TT, of
+which 50.0 mW is the SRAM model's (estimate). ``runs/signoff.csv`` comes
+from this run.
+
+The project's own checks on this final database, run by hand beside the
+sign-off with the commands of ``make signoff``: the four-state reset
+simulation, the write data proof, the scan shift simulation through all 17
+chains (17 passed), the Vt mix and outline check (``make check-layout``:
+SLVT 10.28% of 58,835 cells) and the TT leakage (``make leakage``) passed.
+The floorplan check stopped before it ran, because it computed a stage hash
+file at the same moment as the Vt-recovery ECO's make in the same build;
+it is run again below.
+
