@@ -10,9 +10,12 @@ function in the DMU specification.
 from the database named by ``HANDOFF_DB``. By default that is the database of
 the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it. The
 figures in these notes come from views built from the Vt-recovery ECO's
-database of run 6, after run 6's timing ECO, unless they name run 5. That
-database is not signed off: its clock skew and slew and two DRC rules miss.
-Rebuild the views from the signed-off database and read the figures again.
+database of run 6, after run 6's timing ECO, unless they name run 5 or
+run 9. That database is not signed off: its clock skew and slew and two DRC
+rules miss. Run 9's final database and its Vt-recovery ECO's database pass
+sign-off, and the check results of the views built from the latter are in
+"Check results on run 9" below; the other figures have not been read again
+on run 9's views.
 
 Clocks
 ------
@@ -414,6 +417,81 @@ are its latest port registers, up to 62.8 ps after the mean clock arrival
 at SS, and the output budget counts from that mean. Every other interface
 passed at SS and FF, with hold of at least 22.9 ps (compensation write in,
 at FF).
+
+Check results on run 9
+~~~~~~~~~~~~~~~~~~~~~~
+
+The views were built from the Vt-recovery ECO's database of run 9, which
+passes sign-off (``signoff/dmu_vt.toml``), by ``make handoff`` on four
+threads, and checked by ``make handoff-check``, which passed. The abstract
+check passed with 998 pins, the size of the die and both supplies on M9, 12
+shapes each; the SPEF check passed at every corner, with parasitics for all
+60,743 nets that join two or more pins or ports. The timing check passed at
+every interface at SS and FF, and reported TT. Setup and hold in the models,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - pixel in
+     - 222.0
+     - 136.5
+     - 364.8
+     - 57.7
+   * - pixel out
+     - 137.9
+     - 159.7
+     - 263.3
+     - 73.9
+   * - compensation write in
+     - 122.9
+     - 51.5
+     - 273.2
+     - 20.7
+   * - compensation write out
+     - 184.6
+     - 240.9
+     - 302.0
+     - 124.7
+   * - sense in
+     - 104.2
+     - 59.5
+     - 232.9
+     - 28.0
+   * - sense out
+     - 1.3
+     - 154.5
+     - 173.0
+     - 64.7
+   * - axi in
+     - 329.0
+     - 111.2
+     - 587.1
+     - 50.1
+   * - axi out
+     - 606.4
+     - 114.1
+     - 717.9
+     - 50.6
+   * - scan in
+     - 128.7
+     - 58.1
+     - 279.8
+     - 34.1
+   * - scan out
+     - 98.7
+     - 138.3
+     - 221.2
+     - 68.4
+
+The sense exit's setup at SS, +1.3 ps, is the thinnest figure. The models
+carry no on-chip variation (below), so leave margin at the sense interface
+or time the block flat.
 
 What the views rest on
 ----------------------

@@ -327,3 +327,43 @@ The floorplan check stopped before it ran, because it computed a stage hash
 file at the same moment as the Vt-recovery ECO's make in the same build;
 it is run again below.
 
+The floorplan check, run again by itself in the same build, passed on the
+placed database (17 of 17 chains reach their scan_out, 10,485 flops on
+chains).
+
+Vt-recovery ECO, its sign-off and the hand-off views
+----------------------------------------------------
+
+``make vt_eco`` on the final database (4 threads, 27.8 min): 8,600 swaps
+(5,900 LVT to RVT, 970 SLVT to LVT, 1,730 SLVT to RVT), no cell moved or
+resized, no regression against the final database at any corner; setup
++3.46 ps at SS and hold +1.93 ps at FF on the final stage's parasitics.
+Then ``signoff run signoff/dmu_vt.toml --record -j 4``:
+
+.. code-block:: text
+
+   PASS  frozen       24 of 24 items passed, 291 s
+   PASS  electrical   13 of 13 items passed, 982 s
+   PASS  slack        36 of 36 items passed, 984 s
+   PASS  clocks       16 of 16 items passed, 1536 s
+   PASS  drc          3 of 3 items passed, 2279 s
+   figures: ... power_mw=80.877 period_ns=0.8418 setup_slack_ns=0.004455 hold_slack_ns=0.001931 ... vt_eco_leakage_mw=0.90098
+   SIGNOFF PASS dmu_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's checks on the ECO database (``make check-layout`` with
+``VT_RECOVERY=1``, ``make leakage``):
+
+.. code-block:: text
+
+   Final database               LVT 17157 (29.16%)  RVT 35629 (60.56%)  SLVT 6049 (10.28%)  of 58835
+   Vt-recovery ECO database     LVT 12227 (20.78%)  RVT 43259 (73.53%)  SLVT 3349 (5.69%)   of 58835
+   Leakage at TT, 25 C, cells   150.083 uW before, 121.265 uW after (-19.2%)
+   SRAM macros                  773.400 uW both times (from the SRAM model's Liberty; an estimate)
+
+``make handoff`` built the views from the ECO database and
+``make handoff-check`` passed: the abstract (998 pins, supplies on M9), the
+SPEF at every corner, and the Liberty models at SS and FF against the port
+budgets, the thinnest the sense exit's setup at SS at +1.3 ps (run 8's
+views: -22.9 ps). The figures are in the integration notes, "Check results
+on run 9".
+

@@ -7,66 +7,62 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Routed layout of run 8, M3 to M7; the router left no markers](runs/r08-routed.png)
+![Routed layout of run 9, M3 to M7; the router left no markers](runs/r09-routed.png)
 
-The design is **not signed off**. The RTL, model and testbench pass, and the
-RTL is frozen with its outline (a die of 253.26 x 180.90 um), with the
-changes since the freeze that reports called for (the plan, "RTL freeze").
-Run 8, the latest routed run, went from run 6's synthesized netlist through
-placement with the power grid's M7 straps, run 6's clock tree stage and a
-detailed route that ran to its own end with no violation left, to a final
-database and GDS, and the whole sign-off ran on it in both modes at every
-corner. DRC now passes, with the M7 straps, as do routing, LVS, electrical
-and IR drop. Open are four setup misses of 25.9 ps at most in the blue
-lane's voltage-code stage, which the ECO stage's Vt swaps could not close,
-the port-register skew and the clock slew at the sense exit registers, and
-the sign-off record. Run 6 before it closed setup and hold by its ECO's Vt
-swaps but had DRC markers at the old grid's stacked vias. The Vt-recovery
-ECO on run 8 recovered 18% of the cells' TT leakage without a timing
-change, and its sign-off passes DRC and the frozen-design check. The tree
-stage has since changed (useful skew, stronger chain ends). Run 9 took it
-from run 8's placement through global route with no overflow and setup at
--44.0 ps (run 8: -65.6 ps), but with the port registers 46.0 ps from the
-mean at SS there. Its detailed route ended with no violation in 2 h 32 min,
-and on the routed database the ECO stage's Vt swaps took setup from -19.4
-to -9.1 ps at SS and hold from -5.1 to +2.0 ps at FF; the stage's rerouting
-path, for the four misses left, and everything after it had not ended at
-this commit (`runs/r09-useful-skew.rst`). The run records in `runs/` give the causes and the
-next changes.
+The design is **signed off** in its functional database: one whole run of
+`signoff run signoff/dmu.toml` on run 9's final database gives SIGNOFF PASS
+in both modes at every corner (`runs/r09-useful-skew.rst`, and
+`runs/signoff.csv` from that run). Run 9 took the frozen RTL (commit
+`633c6ab`) and run 8's placement with the M7 straps (flow at commit
+`80dbeb0`) through the tree stage with useful skew (commit `c12fc49`), a
+detailed route that ended with no violation, and the ECO stage at commit
+`38904a1`, whose Vt swaps closed setup and hold and repaired slew with the
+route stage's wiring (36 data-path, 11 slew and 4 clock-buffer swaps).
+The Vt-recovery ECO on that database (`make vt_eco`) swapped 8,600 cells
+to higher-Vt twins with no wiring change, and its own sign-off,
+`signoff run signoff/dmu_vt.toml`, gives SIGNOFF PASS too, the frozen-design
+check included: the cells' leakage at TT fell from 150.08 to 121.27 uW
+(19.2%), RVT rose from 60.56% to 73.53% of the cells and SLVT fell from
+10.28% to 5.69%.
+
+Release 1.0 is not made: its bar is one `make signoff` from a clean
+checkout of the release commit, which rebuilds synthesis, placement, the
+tree and a detailed route of 2.5 hours or more, and that run has not been
+done. Run 9's stages were built in worktrees whose stage hashes matched the
+committed inputs (placement from run 8's build, the tree to the route at
+commit `c12fc49`, the ECO and final stages at `38904a1`); the sign-off runs,
+the Vt-recovery ECO, the hand-off views and the project's own checks were
+started by hand, side by side, with the commands that `make signoff` runs,
+on 6 and 4 threads.
 
 ## Targets
 
-Figures come from run 8's final database, after the ECO stage's Vt swaps,
-and the whole sign-off run on it (RTL at commit `633c6ab`, flow at commit
-`80dbeb0`, ECO stage at commit `2facd0c` with its database written after
-the swaps, `runs/r08-m7-straps.rst`) unless noted. Run 6's figures come from
-its final database after its ECO (flow at commit `dc02873`, ECO stage at
-commit `5261729`, `runs/r06-eco.rst`). The bench figures come from
-`signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants`
-on commit `633c6ab`, and the same checks passed again in the whole sign-off
-runs of runs 6 and 8.
+Figures come from run 9's final database and the whole sign-off run on it
+(`runs/r09-useful-skew.rst`), and the Vt-recovery ECO's figures from
+`make vt_eco` and `signoff run signoff/dmu_vt.toml` on it, unless noted. The
+bench, coverage and mutant figures come from the same sign-off run.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared | met on RTL |
-| Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met on RTL |
-| Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met on RTL |
-| Core clock | 841.8 ps at SS with OCV | run 8: WNS -25.9 ps at SS at 4 of 22,730 endpoints, blue voltage-code stage (-37.7 ps at 11 before the Vt swaps); run 6: +3.1 ps after its ECO | open |
-| Hold | SS, TT and FF | run 8: +9.0 ps at SS, +5.4 ps at TT, +2.0 ps at FF in both modes (-5.7 ps at FF before the Vt swaps) | met |
-| Clock tree | slew at most 60 ps at TT, port registers within 5% of the period of the mean clock arrival | run 8: slew 75.8 ps at TT at 40 of 10,489 register clock pins; port registers up to 62.8, 42.8 ps at SS, TT from the mean (101 and 6 of 879 over); register spread 99.7 ps at SS | open |
+| Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared; gate-level simulation of the final netlist passes (`gatesim`) | met |
+| Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met |
+| Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met |
+| Core clock | 841.8 ps at SS with OCV | run 9: setup +3.4 ps at SS in the functional mode (+800.8 ps in shift mode at its 10 ns) | met |
+| Hold | SS, TT and FF | run 9: +10.6 ps at SS, +5.4 ps at TT, +1.0 ps at FF in both modes | met |
+| Clock tree | slew at most 60 ps at TT, port registers within 5% of the period of the mean clock arrival | run 9: clock slew 49.0 ps at TT; port registers 37.0 ps from the mean (at most 42.1); clock skew 87.8 ps | met |
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
-| Pin edges | west, east, north, south as specified | floorplan check passes on run 6's final database | met |
-| Routing | signals M1 to M7, supply M8 and M9, clean | run 8: routed on M2 to M7; the router ended with no violation, and sign-off's routing check passes | met |
-| DRC and LVS | clean | run 8: DRC passes with the M7 straps (no marker in a judged rule, 99 windows), LVS passes | met |
-| SLVT share | at most 25% of cells | run 8: 10.52% of 58,954 | met so far |
-| RVT share after the ECO | at least 30%, SLVT at most 25% | run 8: 73.19% RVT, 6.20% SLVT of 58,954 after the Vt-recovery ECO on its final database, which is not closed (60.47% and 10.52% before; `make check-layout`) | measured, not closed |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | run 8: 1.97% (signoff ir, ideal supplies at the M9 pins) | met |
-| Power | reported | run 8: 81.4 mW on the workload at TT, with the SRAM model's power (estimate) | recorded |
+| Pin edges | west, east, north, south as specified | floorplan check passes on run 9's placed database (run 8's placement) | met |
+| Routing | signals M1 to M7, supply M8 and M9, clean | run 9: routed on M2 to M7, 667.3 mm; the router ended with no violation, and sign-off's routing check passes | met |
+| DRC and LVS | clean | run 9: DRC passes (no marker in a judged rule, 99 windows), LVS passes | met |
+| SLVT share | at most 25% of cells | run 9: 10.28% of 58,835 (`make check-layout`) | met |
+| RVT share after the ECO | at least 30%, SLVT at most 25% | run 9: 73.53% RVT, 5.69% SLVT of 58,835 after the Vt-recovery ECO (60.56% and 10.28% before; `make check-layout`) | met |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | run 9: 1.96% (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | run 9: 81.1 mW on the workload at TT, 50.0 mW of it the SRAM model's (estimate) | recorded |
 | Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors | met |
-| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 58,954 routed in run 8 | recorded |
-| TT leakage before and after the ECO | reported | run 8: cells 152.95 uW before and 125.48 uW after the Vt-recovery ECO on its final database, which is not closed; SRAMs 773.4 uW (estimate) (`make leakage`) | measured, not closed |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from the Vt-recovery ECO's databases of runs 6 and 8; `make handoff-check` passes on run 6's views (abstract, SPEF, Liberty against the port budgets) and fails on run 8's at the sense exit, setup -22.9 ps at SS in the model | open |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors (`doc/verification.rst`) | met |
+| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 58,835 placed and routed in run 9 | recorded |
+| TT leakage before and after the ECO | reported | run 9: cells 150.08 uW before and 121.27 uW after the Vt-recovery ECO; SRAMs 773.4 uW both times (estimate, from the SRAM model's Liberty) (`make leakage`) | recorded |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from run 9's Vt-recovery ECO database; `make handoff-check` passes: abstract (998 pins, supplies on M9), SPEF at each corner, and the Liberty models of SS, TT and FF against the port budgets in a wrapper (the sense exit's setup at SS is the thinnest, +1.3 ps in the model) | met |
 
 ## What is closed and what is open
 
@@ -76,61 +72,42 @@ Closed:
   interface description (`doc/interface.rst`) and the review table
   (`doc/design_review.rst`, with the cases of both reviews);
 - the full-size RTL, the reference model with its self-test, and the
-  testbench, which pass `signoff run --only lock,design,bench,coverage,mutants`;
+  testbench;
 - a proof that the write data register holds each beat until the macros
   take it (`make formal`);
 - the project's own checks: the four-state reset simulation, the scan shift
   simulation through all 17 chains, the floorplan check, and the Vt mix and
-  outline check, each seen to fail on a bad input (`doc/verification.rst`);
-- constraints for both modes and the flow to a routed GDS (`make final`),
-  with repair after the tree and on global-route parasitics, and the early
-  sign-off passing on the placed database;
-- a detailed route that runs to its own end with no violation left, and
-  sign-off's routing, LVS and electrical checks passing on runs 6 and 8;
-- DRC: the power grid joins the M6 straps to M8 through M7 straps, and
-  sign-off's DRC check passes on run 8's routed GDS and on the GDS of its
-  Vt-recovery ECO (run 6, with stacked M5 to M8 vias, had markers of
-  M6.W.2 and V7.M7.EN.1 there);
-- hold at every corner in both modes on run 8 after the ECO stage's Vt
-  swaps, and setup and hold on run 6 after its ECO (`runs/r06-eco.rst`);
-- whole sign-off runs in both modes on the routed databases of runs 6 and
-  8, with every miss listed in `signoff/pending`;
-- static IR drop and power on run 8's routed database;
-- the Vt-recovery ECO as a make stage with its own sign-off configuration,
-  which keeps the cells around failing endpoints and rechecks the whole
-  design after its swaps; on run 8 it passes the frozen-design check and
-  DRC, and adds no timing miss. The hand-off views with their checks and
-  the integration notes (`doc/integration.rst`) were run on run 6's
-  database after its timing ECO.
+  outline check, each seen to fail on a bad input (`doc/verification.rst`),
+  all passing on run 9's final database;
+- constraints for both modes and the flow to a routed GDS (`make final`):
+  the tree stage with port-register balancing and useful skew, repair after
+  the tree and on global-route parasitics, a detailed route that runs to its
+  own end, and the ECO stage on the routed database's extraction;
+- whole sign-off of run 9's final database: SIGNOFF PASS of
+  `signoff/dmu.toml`, with the record written;
+- the Vt-recovery ECO as a make stage with its own sign-off configuration
+  (`signoff/dmu_vt.toml`) that keeps the clock network and the cells around
+  failing endpoints and rechecks the whole design after its swaps: SIGNOFF
+  PASS on run 9, with the record written, the TT leakage and the Vt mix
+  above;
+- the hand-off views of run 9's Vt-recovery ECO database and their checks,
+  and the integration notes (`doc/integration.rst`).
 
-Open, with their rows in `signoff/pending`:
+Open:
 
-- setup: on run 8, four endpoints of the blue voltage-code stage miss by up
-  to 25.9 ps at SS after the ECO's Vt swaps. Every cell on the path is SLVT
-  and its capture clock arrives 77.5 ps before its launch clock. The tree
-  stage now gives such registers useful skew after repair, where their
-  outgoing paths and hold allow it (the plan, "Clocks, scan and Vt"). Run 9,
-  with it, missed by 19.4 ps at five endpoints after routing and by 9.1 ps
-  at four after the ECO's Vt swaps; its ECO's rerouting path had not ended
-  at this commit;
-- clock tree: on run 8, built with run 6's tree stage, the port registers
-  are up to 62.8 ps at SS and 42.8 ps at TT from the mean clock arrival of
-  all registers (at most 42.1), and 40 sense exit registers see up to
-  75.8 ps of clock slew at TT (at most 60). Sign-off measures the port
-  registers from the mean of all registers, not from their own mean, which
-  the tree stage balances them to. The flow's present tree stage left them
-  37.1 ps from that mean after balancing and 45.4 ps on global-route
-  parasitics on run 8's placement, and now ends delay chains in front of
-  more than twelve registers with a BUFx6f; no routed run has it yet
-  (`runs/r08-m7-straps.rst`);
-- the ECO stage's rerouting path, for misses that Vt swaps cannot close, has
-  not completed a route: its router sweeps the whole design in each early
-  iteration, about an hour each. It now repairs hold only where hold misses
-  its margin, which in run 8 would have saved 153 new hold cells; on run 9
-  it added 11 cells and resized 20;
-- the Vt-recovery ECO's sign-off, the hand-off views and the leakage and Vt
-  mix figures rest on databases that are not closed;
-- the sign-off record (`runs/signoff.csv`) waits for a sign-off candidate.
+- `locked_cells_limit` in `signoff/pending`: the locked `cells = 100000`
+  is written as a ceiling of twice the plan, while sign-off reads `cells`
+  as the planned size and allows 1.5 times it; the requirements plan about
+  50,000 cells, and the synthesized netlist has 48,749. The row stays until
+  the lock states the plan;
+- margins are thin where sign-off passes: setup +3.4 ps at SS, hold +1.0 ps
+  at FF, and the sense exit's setup in the SS Liberty model +1.3 ps, which
+  carries no on-chip variation (`doc/integration.rst`);
+- the ECO stage's rerouting path, for misses that its swaps cannot reach,
+  completed a route on run 9 for the first time (2 h 22 min, no violation)
+  but ended 6 ps worse than the swaps alone; the final database does not
+  use it;
+- release 1.0: no `make signoff` from a clean checkout has run.
 
 ## Building and testing
 
