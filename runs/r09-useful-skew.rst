@@ -157,8 +157,8 @@ now without hold repair: 11 new cells (8 HB1xp67, 2 BUFx6f, 1 BUFx2) and 20
 resized ones met setup and hold on the mixed parasitics before routing. Its
 router was in its first iteration at this writing, and the final stage,
 sign-off, the Vt-recovery ECO and the hand-off views were to follow it in
-one chain (``make final``, then ``make signoff``). That chain died with
-its session in the router's first iteration. The ECO stage was then run
+one chain (``make final``, then ``make signoff``). That chain ended,
+unfinished, in the router's first iteration. The ECO stage was then run
 again from the routed database, with the same inputs, its router on 9
 threads (``ECO_ROUTE_THREADS``), followed by the same chain. Its Vt swaps
 and repair before routing repeated the figures above. The router assigned
@@ -318,8 +318,8 @@ rule (99 of 494 windows); IR drop 1.96%; 81.1 mW on the workload at TT, of
 which 50.0 mW is the SRAM model's (estimate). ``runs/signoff.csv`` comes
 from this run.
 
-The project's own checks on this final database, run by hand beside the
-sign-off with the commands of ``make signoff``: the four-state reset
+The project's own checks on this final database, run beside the sign-off
+with the commands of ``make signoff``: the four-state reset
 simulation, the write data proof, the scan shift simulation through all 17
 chains (17 passed), the Vt mix and outline check (``make check-layout``:
 SLVT 10.28% of 58,835 cells) and the TT leakage (``make leakage``) passed.

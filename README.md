@@ -31,9 +31,9 @@ tree and a detailed route of 2.5 hours or more, and that run has not been
 done. Run 9's stages were built in worktrees whose stage hashes matched the
 committed inputs (placement from run 8's build, the tree to the route at
 commit `c12fc49`, the ECO and final stages at `38904a1`); the sign-off runs,
-the Vt-recovery ECO, the hand-off views and the project's own checks were
-started by hand, side by side, with the commands that `make signoff` runs,
-on 6 and 4 threads.
+the Vt-recovery ECO, the hand-off views and the project's own checks ran
+outside `make signoff`, side by side, with the commands that it runs, on 6
+and 4 threads.
 
 ## Targets
 
