@@ -186,6 +186,23 @@ leakage: $(LAYOUT_DB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/leakage.tcl RUN_LOG_NAME_STEM=leakage \
 	  CHECK_DB=$(abspath $(LAYOUT_DB)) LEAKAGE_REPORT=$(abspath $(LEAKAGE_REPORT))
 
+# Slew at every input pin of the clock trees of a routed database, one
+# corner a session, on the parasitics that its sign-off run extracted. This
+# is a report: the constraints set no slew limit on clock paths, and
+# sign-off judges the registers' clock pins (scripts/clock_slew.tcl).
+.PHONY: clock-slew
+CLOCK_SLEW_DB ?= $(BUILD)/final.odb
+CLOCK_SLEW_PARASITICS ?= build/signoff/dmu/parasitics
+CLOCK_SLEW_REPORTS ?= $(BUILD)/clock_slew
+clock-slew:
+	mkdir -p $(CLOCK_SLEW_REPORTS)
+	for corner in SS TT FF; do \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$corner \
+	    CLOCK_SLEW_DB=$(abspath $(CLOCK_SLEW_DB)) CLOCK_SLEW_CORNER=$$corner \
+	    CLOCK_SLEW_SPEF=$(abspath $(CLOCK_SLEW_PARASITICS))/$$corner.spef \
+	    CLOCK_SLEW_REPORT=$(abspath $(CLOCK_SLEW_REPORTS))/$$corner.txt; \
+	done
+
 early: $(STAMPS)/place
 	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
 
