@@ -11,11 +11,12 @@ from the database named by ``HANDOFF_DB``. By default that is the database of
 the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it. The
 figures in these notes come from views built from the Vt-recovery ECO's
 database of run 6, after run 6's timing ECO, unless they name run 5 or
-run 9. That database is not signed off: its clock skew and slew and two DRC
-rules miss. Run 9's final database and its Vt-recovery ECO's database pass
-sign-off, and the check results of the views built from the latter are in
-"Check results on run 9" below; the other figures have not been read again
-on run 9's views.
+run 9 or run 10. That database is not signed off: its clock skew and slew
+and two DRC rules miss. Release 1.0 is run 10's Vt-recovery ECO database,
+which ``make signoff`` built from a clean checkout and which passes
+sign-off, as does the final database under it; run 10 repeats run 9. The
+check results of the views built from it are in "Check results of release
+1.0" below; the other figures have not been read again on these views.
 
 Clocks
 ------
@@ -418,12 +419,13 @@ at SS, and the output budget counts from that mean. Every other interface
 passed at SS and FF, with hold of at least 22.9 ps (compensation write in,
 at FF).
 
-Check results on run 9
-~~~~~~~~~~~~~~~~~~~~~~
+Check results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views were built from the Vt-recovery ECO's database of run 9, which
-passes sign-off (``signoff/dmu_vt.toml``), by ``make handoff`` on four
-threads, and checked by ``make handoff-check``, which passed. The abstract
+The views were built from the Vt-recovery ECO's database of run 10, which
+passes sign-off (``signoff/dmu_vt.toml``), by ``make handoff`` in run 10's
+``make signoff``, and checked by ``make handoff-check`` there, which passed.
+Run 9's views gave the same figures. The abstract
 check passed with 998 pins, the size of the die and both supplies on M9, 12
 shapes each; the SPEF check passed at every corner, with parasitics for all
 60,743 nets that join two or more pins or ports. The timing check passed at

@@ -234,6 +234,9 @@ Each of the project's own checks was run once on a bad input and failed:
      - an SS library in place of a TT one, a missing TT library, and a
        truncated database
      - stops with an error and writes no report, exit status 2
+   * - ``scripts/clock_slew.tcl`` (a report)
+     - a parasitics folder with no SPEF file
+     - stops with an error at SS and writes no report, exit status 2
    * - ``scripts/four_state.py``
      - ``--reset-cycles 10``
      - ``pix_out_valid`` and ``pix_out_de`` unknown in 31 of 100 cycles, 10
@@ -270,12 +273,21 @@ Each of the project's own checks was run once on a bad input and failed:
      - run 5's SS SPEF without the parasitics of one net
      - fails at SS with net ``_00499_`` missing, exit status 1
 
-On the current design all of them pass: the floorplan check on the placed
-database of run 3, the Vt mix and outline check on run 3's global-routed
-database (SLVT 7.40% of 62,088 cells, die aspect 1.4000), the four-state run
-with 12 of 12 outputs known after the minimum reset (the shortest passing core
-reset was 47 cycles, again on the RTL of commit ``321404a``), the write data
-proof on the same RTL, and the scan shift run with 17 of 17 chains on the
-placed database of run 3. The three hand-off checks pass on the views that
-``make handoff`` built from run 5's final database, with the results given in
-the DMU integration notes (Hand-off views).
+On the released design all of them pass in run 10's ``make signoff``
+(commit ``76803d4``, a clean checkout): the floorplan check on the placed
+database (17 of 17 chains reach their scan_out), the Vt mix and outline
+check on the final database (SLVT 10.28% of 58,835 cells, die aspect
+1.4000) and on the Vt-recovery ECO's database (SLVT 5.69%, RVT 73.53%), the
+TT leakage report on both, the four-state run with 12 of 12 outputs known
+after the minimum reset (the shortest passing core reset was 47 cycles, on
+the RTL of commit ``321404a``), the write data proof, the scan shift run with 17 of
+17 chains on the final netlist, and the three hand-off checks on the views
+that ``make handoff`` built from the Vt-recovery ECO's database, with the
+results given in the DMU integration notes (Hand-off views).
+
+The registers' clock skew at the ports, their clock slew and the clock
+arrivals are measured by sign-off's clocks check, so the project writes no
+script of its own for them. ``make clock-slew`` reports the slew at every
+input pin of the clock trees, the tree cells and clock gates included,
+which sign-off does not judge and the constraints do not limit; it is a
+report with no pass or fail.

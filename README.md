@@ -7,62 +7,62 @@ with terms from six 256x256 SRAMs, and returns three source-driver codes
 exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 50,000 cells.
 
-![Routed layout of run 9, M3 to M7; the router left no markers](runs/r09-routed.png)
+![Routed layout of release 1.0, M3 to M7 (run 10, whose picture equals run 9's byte for byte)](runs/r09-routed.png)
 
-The design is **signed off** in its functional database: one whole run of
-`signoff run signoff/dmu.toml` on run 9's final database gives SIGNOFF PASS
-in both modes at every corner (`runs/r09-useful-skew.rst`, and
-`runs/signoff.csv` from that run). Run 9 took the frozen RTL (commit
-`633c6ab`) and run 8's placement with the M7 straps (flow at commit
-`80dbeb0`) through the tree stage with useful skew (commit `c12fc49`), a
-detailed route that ended with no violation, and the ECO stage at commit
-`38904a1`, whose Vt swaps closed setup and hold and repaired slew with the
-route stage's wiring (36 data-path, 11 slew and 4 clock-buffer swaps).
-The Vt-recovery ECO on that database (`make vt_eco`) swapped 8,600 cells
-to higher-Vt twins with no wiring change, and its own sign-off,
-`signoff run signoff/dmu_vt.toml`, gives SIGNOFF PASS too, the frozen-design
-check included: the cells' leakage at TT fell from 150.08 to 121.27 uW
-(19.2%), RVT rose from 60.56% to 73.53% of the cells and SLVT fell from
-10.28% to 5.69%.
+The design is **signed off**, and this is **release 1.0**. One
+`make signoff` in a fresh clone of commit `76803d4`, with an empty `build/`,
+rebuilt synthesis, placement, the clock trees, the detailed route, the ECO
+stage, the final database, the Vt-recovery ECO and the hand-off views, and
+gave SIGNOFF PASS for `signoff/dmu.toml` on the final database and for
+`signoff/dmu_vt.toml` on the Vt-recovery ECO's database, with every project
+check passing (run 10, `runs/r10-release.rst`). `signoff run ... --release`
+then gave SIGNOFF PASS for both configurations on that run's databases. The
+release commit differs from `76803d4` only in this README, the
+documentation, the run records and the clock tree slew report
+(`scripts/clock_slew.tcl` and `make clock-slew`, which neither a stage nor
+`make signoff` runs). No stage and no sign-off check reads any of them;
+`runs/signoff.csv`, which the record check reads, is unchanged.
 
-Release 1.0 is not made: its bar is one `make signoff` from a clean
-checkout of the release commit, which rebuilds synthesis, placement, the
-tree and a detailed route of 2.5 hours or more, and that run has not been
-done. Run 9's stages were built in worktrees whose stage hashes matched the
-committed inputs (placement from run 8's build, the tree to the route at
-commit `c12fc49`, the ECO and final stages at `38904a1`); the sign-off runs,
-the Vt-recovery ECO, the hand-off views and the project's own checks ran
-outside `make signoff`, side by side, with the commands that it runs, on 6
-and 4 threads.
+Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
+equal but for run times and paths, and so are the router's counts, the ECO
+and Vt-recovery swaps, the pictures and the sign-off figures. Run 9 took the frozen RTL (commit `633c6ab`) and run 8's
+placement with the M7 straps through the tree stage with useful skew, a
+detailed route that ended with no violation, and the ECO stage, whose Vt
+swaps closed setup and hold and repaired slew with the route stage's wiring
+(36 data-path, 11 slew and 4 clock-buffer swaps). The Vt-recovery ECO
+(`make vt_eco`) swaps 8,600 cells to higher-Vt twins with no wiring change:
+the cells' leakage at TT falls from 150.08 to 121.27 uW (19.2%), RVT rises
+from 60.56% to 73.53% of the cells and SLVT falls from 10.28% to 5.69%.
 
 ## Targets
 
-Figures come from run 9's final database and the whole sign-off run on it
-(`runs/r09-useful-skew.rst`), and the Vt-recovery ECO's figures from
-`make vt_eco` and `signoff run signoff/dmu_vt.toml` on it, unless noted. The
-bench, coverage and mutant figures come from the same sign-off run.
+Figures come from run 10's `make signoff` at commit `76803d4`
+(`runs/r10-release.rst`): its final database and `signoff run
+signoff/dmu.toml` on it, and its Vt-recovery ECO database and `signoff run
+signoff/dmu_vt.toml` on that, unless noted. They equal run 9's. The bench,
+coverage and mutant figures come from the same sign-off run.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Function | bit-exact against the reference model | 11 of 11 bench runs pass, every output pixel compared; gate-level simulation of the final netlist passes (`gatesim`) | met |
 | Throughput | 1 pixel a cycle | 1.0 (`bench_pixels_per_cycle`) | met |
 | Latency | exactly 48 cycles | 48 (`bench_latency_cycles`) | met |
-| Core clock | 841.8 ps at SS with OCV | run 9: setup +3.4 ps at SS in the functional mode (+800.8 ps in shift mode at its 10 ns) | met |
-| Hold | SS, TT and FF | run 9: +10.6 ps at SS, +5.4 ps at TT, +1.0 ps at FF in both modes | met |
-| Clock tree | slew at most 60 ps at TT, port registers within 5% of the period of the mean clock arrival | run 9: clock slew 49.0 ps at TT; port registers 37.0 ps from the mean (at most 42.1); clock skew 87.8 ps | met |
+| Core clock | 841.8 ps at SS with OCV | run 10: setup +3.4 ps at SS in the functional mode (+800.8 ps in shift mode at its 10 ns) | met |
+| Hold | SS, TT and FF | run 10: +10.6 ps at SS, +5.4 ps at TT, +1.0 ps at FF in both modes | met |
+| Clock tree | slew at most 60 ps at TT, port registers within 5% of the period of the mean clock arrival | run 10: clock slew 49.0 ps at TT; port registers 37.0 ps from the mean (at most 42.1); clock skew 87.8 ps | met |
 | Outline | 1.4:1, 54% starting utilization | die 253.26 x 180.90 um, 1.4000; 54.0% at the freeze (floorplan check allows 0.54 +- 0.005) | met |
-| Pin edges | west, east, north, south as specified | floorplan check passes on run 9's placed database (run 8's placement) | met |
-| Routing | signals M1 to M7, supply M8 and M9, clean | run 9: routed on M2 to M7, 667.3 mm; the router ended with no violation, and sign-off's routing check passes | met |
-| DRC and LVS | clean | run 9: DRC passes (no marker in a judged rule, 99 windows), LVS passes | met |
-| SLVT share | at most 25% of cells | run 9: 10.28% of 58,835 (`make check-layout`) | met |
-| RVT share after the ECO | at least 30%, SLVT at most 25% | run 9: 73.53% RVT, 5.69% SLVT of 58,835 after the Vt-recovery ECO (60.56% and 10.28% before; `make check-layout`) | met |
-| Static IR drop | at most 3% a rail, 5 mW an SRAM | run 9: 1.96% (signoff ir, ideal supplies at the M9 pins) | met |
-| Power | reported | run 9: 81.1 mW on the workload at TT, 50.0 mW of it the SRAM model's (estimate) | recorded |
+| Pin edges | west, east, north, south as specified | floorplan check passes on run 10's placed database | met |
+| Routing | signals M1 to M7, supply M8 and M9, clean | run 10: routed on M2 to M7, 667.3 mm; the router ended with no violation, and sign-off's routing check passes | met |
+| DRC and LVS | clean | run 10: DRC passes (no marker in a judged rule, 99 windows), LVS passes | met |
+| SLVT share | at most 25% of cells | run 10: 10.28% of 58,835 (`make check-layout`) | met |
+| RVT share after the ECO | at least 30%, SLVT at most 25% | run 10: 73.53% RVT, 5.69% SLVT of 58,835 after the Vt-recovery ECO (60.56% and 10.28% before; `make check-layout`) | met |
+| Static IR drop | at most 3% a rail, 5 mW an SRAM | run 10: 1.96% (signoff ir, ideal supplies at the M9 pins) | met |
+| Power | reported | run 10: 81.1 mW on the workload at TT, 50.0 mW of it the SRAM model's (estimate) | recorded |
 | Coverage | 90% lines and branches | 99.07% lines, 98.77% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors (`doc/verification.rst`) | met |
-| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 58,835 placed and routed in run 9 | recorded |
-| TT leakage before and after the ECO | reported | run 9: cells 150.08 uW before and 121.27 uW after the Vt-recovery ECO; SRAMs 773.4 uW both times (estimate, from the SRAM model's Liberty) (`make leakage`) | recorded |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from run 9's Vt-recovery ECO database; `make handoff-check` passes: abstract (998 pins, supplies on M9), SPEF at each corner, and the Liberty models of SS, TT and FF against the port budgets in a wrapper (the sense exit's setup at SS is the thinnest, +1.3 ps in the model) | met |
+| Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 45,920 logic cells at sign-off's count, 58,835 placed and routed in run 10 | recorded |
+| TT leakage before and after the ECO | reported | run 10: cells 150.08 uW before and 121.27 uW after the Vt-recovery ECO; SRAMs 773.4 uW both times (estimate, from the SRAM model's Liberty) (`make leakage`) | recorded |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from run 10's Vt-recovery ECO database; `make handoff-check` passes: abstract (998 pins, supplies on M9), SPEF at each corner, and the Liberty models of SS, TT and FF against the port budgets in a wrapper (the sense exit's setup at SS is the thinnest, +1.3 ps in the model) | met |
 
 ## What is closed and what is open
 
@@ -77,21 +77,24 @@ Closed:
   take it (`make formal`);
 - the project's own checks: the four-state reset simulation, the scan shift
   simulation through all 17 chains, the floorplan check, and the Vt mix and
-  outline check, each seen to fail on a bad input (`doc/verification.rst`),
-  all passing on run 9's final database;
+  outline check, the TT leakage report and the hand-off checks, each seen
+  to fail on a bad input (`doc/verification.rst`), all passing in run 10's
+  `make signoff`;
 - constraints for both modes and the flow to a routed GDS (`make final`):
   the tree stage with port-register balancing and useful skew, repair after
   the tree and on global-route parasitics, a detailed route that runs to its
   own end, and the ECO stage on the routed database's extraction;
-- whole sign-off of run 9's final database: SIGNOFF PASS of
-  `signoff/dmu.toml`, with the record written;
+- whole sign-off of the final database: SIGNOFF PASS of
+  `signoff/dmu.toml` in run 10's `make signoff` and with `--release`, its
+  figures within the record of run 9 (`runs/signoff.csv`);
 - the Vt-recovery ECO as a make stage with its own sign-off configuration
   (`signoff/dmu_vt.toml`) that keeps the clock network and the cells around
   failing endpoints and rechecks the whole design after its swaps: SIGNOFF
-  PASS on run 9, with the record written, the TT leakage and the Vt mix
-  above;
-- the hand-off views of run 9's Vt-recovery ECO database and their checks,
-  and the integration notes (`doc/integration.rst`).
+  PASS in run 10's `make signoff` and with `--release`, with the TT leakage
+  and the Vt mix above;
+- the hand-off views of run 10's Vt-recovery ECO database and their checks,
+  and the integration notes (`doc/integration.rst`);
+- release 1.0: one `make signoff` from a clean checkout (run 10).
 
 Open:
 
@@ -107,7 +110,13 @@ Open:
   completed a route on run 9 for the first time (2 h 22 min, no violation)
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
-- release 1.0: no `make signoff` from a clean checkout has run.
+- the clock trees' own inputs exceed 60 ps: sign-off's limit applies to the
+  registers' clock pins (49.0 ps at TT), and the constraints set no limit
+  on clock paths, but `make clock-slew` reads up to 222.5 ps at TT at leaf
+  buffer inputs behind level-5 buffers that stand at the SRAM columns'
+  edges, and up to 107.9 ps at the clock gates of the green reciprocal
+  tables (173 tree and 35 gate inputs over 60 ps at TT, all under the
+  flow's 260 ps; run 10's final database, `runs/r10-release.rst`).
 
 ## Building and testing
 
@@ -138,7 +147,8 @@ Other targets:
 | `make eco` | timing repair on the routed database, `build/flow/eco.odb` with `build/flow/eco_report.txt`, which the final stage then takes as its routed database |
 | `make vt_eco` | the Vt-recovery ECO on the final database, `build/flow/vt_eco.odb` and its GDS |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` (`HANDOFF_DB=` for another database) and their checks |
-| `make signoff` | the whole design to GDS and the Vt-recovery ECO, then `signoff run` of both configurations, the hand-off checks and the project's own checks |
+| `make signoff` | the whole design to GDS and the Vt-recovery ECO, then `signoff run` of both configurations, the hand-off checks and the project's own checks; 4 h 34 min from a clean checkout on this 15-core machine, 2 h 6 min of it the detailed route (run 10) |
+| `make clock-slew` | a report of the slew at every clock tree input pin of `build/flow/final.odb` at SS, TT and FF, on the parasitics of its last sign-off run, in `build/flow/clock_slew/` |
 | `make formal` | the proof that the write data register holds each beat until the macros take it (SymbiYosys) |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make check-layout` | the Vt mix and outline of `build/flow/final.odb` (`LAYOUT_DB=` for another) |
