@@ -757,6 +757,18 @@ The last buffer of a delay chain in front of more than twelve registers is
 now a BUFx6f. Run 8's sense exit registers, 20 on a BUFx4f at the end of a
 chain, saw 75.8 ps of clock slew at TT at sign-off, the worst of the run.
 
+The 60 ps clock slew limit applies to the registers' clock pins, where
+release 1.0 reads 49.0 ps at TT. The constraints set no slew limit on clock
+paths, so the tree's own inputs are held only to the flow's 260 ps. On
+release 1.0 (run 10), ``make clock-slew`` reads up to 222.5 ps at TT at the
+inputs of leaf buffers behind level-5 buffers that the legaliser put at the
+SRAM columns' edges, and up to 107.9 ps at the clock gates of the green
+reciprocal tables: 173 tree and 35 gate inputs over 60 ps at TT. Moving
+those buffers back to their loads (change 1 above) removed such slew on
+run 8's placement but moved the port registers away from the mean, so a
+fix has to place the level-5 buffers off the columns' edges before the
+tree's balancing, not after it.
+
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
 
