@@ -36,7 +36,7 @@ First review
      - The kit's SRAM model ORs each write into the old word, so a refilled bank reads line 0 OR line 2. A word fetched early is lost after a cycle with ``ce_in`` low.
      - The project keeps its own overwrite model with the kit's unknown read data, names it as the macro's model, and loads the word register only in the cycle after a read.
      - bench run workload (refills over six lines); gate-level runs
-     - RTL passes; netlist runs open
+     - passes: the eleven bench runs pass on the RTL, and on the synthesized and the final netlist in sign-off's gate-level simulation (run 10)
    * - DR-4
      - medium
      - A core reset cleared the pixel valid bits and sense stages, dropping pixels mid-line, and left ``pix_out_de`` unknown after a short reset.
@@ -59,20 +59,20 @@ First review
      - medium
      - The core could not tell which ``clk`` edge lines up with an ``axi_clk`` edge, and the crossing bits missed hold by about 150 ps.
      - A four-phase request and acknowledge handshake with edge detection on ``clk``, and an ``axi_clk`` tree built to the ``clk`` tree's insertion delay.
-     - bench run axi; sign-off hold on the crossing paths
-     - bench passes; the crossing registers of the two trees are 6.7 ps apart at SS after the tree stage (run 3); sign-off hold open
+     - bench run axi; sign-off hold on the crossing paths; both trees' insertion delay in the run record
+     - passes: sign-off hold is met at SS, TT and FF (+10.6, +5.4, +1.0 ps over all paths), and the ``axi_clk`` crossing registers are clocked 13.8 ps after those of ``clk`` at SS and 7.2 ps after at FF (run 10)
    * - DR-8
      - medium
      - A 15 um sense corridor gives too few M5 tracks for 257 pins at the pin placer's spacing.
      - The corridor is about 30 um wide and its pins alternate between M5 and M7.
      - floorplan check; routing check
-     - pins pass; routing open
+     - passes: floorplan check and sign-off's routing check (run 10)
    * - DR-9
      - medium
      - The clock trunk ended at the die centre, which lies on the green SRAM column or its read-pin edge.
      - The trunk ends in the green lane region at mid-height, clear of the columns.
      - clock tree stage
-     - the trunk ends at (136.65, 90.99) um in the green lane region, between the green column's pin edge at 123.11 um and the sense corridor at 150.19 um (run 3); picture open
+     - passes: the register tree's root buffer stands at (136.84, 88.83) um in the green lane region, between the green column's pin edge at 116.63 um and the sense corridor (run 10), as the clock tree picture of run 9's record shows; run 10's picture equals it
    * - DR-10
      - medium
      - 17 scan chains planned on one ``scan_in`` and ``scan_out`` port.
@@ -106,7 +106,7 @@ These cases came from a second reading of the plan and the requirements.
      - ``comp_wr_ready`` was a function of ``comp_wr_line``, leaving 57 ps for the path at SS.
      - ``comp_wr_ready`` is a register. The port holds one beat and applies the line rules to the held beat. It takes a beat every two cycles, 1,440 of a 4,400-cycle line.
      - bench runs fill and edges (ready compared every cycle); port timing
-     - bench passes; timing open
+     - passes: bench, and sign-off's setup and hold on the port paths at every corner (run 10)
    * - R2-3
      - high
      - A delayed reset released the logic and the ports together, so beats held through a reset were taken while the fill logic was still in reset.

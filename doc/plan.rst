@@ -769,6 +769,13 @@ run 8's placement but moved the port registers away from the mean, so a
 fix has to place the level-5 buffers off the columns' edges before the
 tree's balancing, not after it.
 
+The trunk as built differs from the table above: the tree builder placed no
+buffer in the control strip or the red lane, so the ``clk`` pin drives the
+register tree's root buffer ``clkbuf_0_clk`` at (136.84, 88.83) um in the
+green lane region over about 127 um of wire. Its input slew on release 1.0
+is 104.1, 78.5 and 67.6 ps at SS, TT and FF (``make clock-slew``). The root
+stands where the table plans it.
+
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
 

@@ -130,6 +130,29 @@ runs of ``make signoff``, and ``signoff run signoff/dmu_vt.toml --release
 Both report files give the verdict PASS with ``release`` true and no check
 left unrun.
 
+Clock trees
+-----------
+
+The mean clock arrival at the registers of each tree, from the figures of
+sign-off's clocks check on the final database (``clock_arrival_*``), and at
+the registers on paths between the two clocks, from the final stage's report
+(``build/flow/final_report.txt``, slow and fast corners only):
+
+.. code-block:: text
+
+   corner  clk, all    axi_clk, all   clk, 41 crossing   axi_clk, 68 crossing
+   SS      310.2 ps    335.6 ps       321.7 ps           335.5 ps
+   TT      236.6 ps    254.1 ps       not reported       not reported
+   FF      199.3 ps    210.5 ps       203.2 ps           210.4 ps
+
+The ``axi_clk`` tree's crossing registers are clocked 13.8 ps after those
+of ``clk`` at SS and 7.2 ps after at FF, inside the plan's 30 ps. The
+register tree's root buffer ``clkbuf_0_clk`` stands at (136.84, 88.83) um
+in the green lane region, between the green column's pin edge at
+x = 116.63 um and the sense corridor, and the ``clk`` pin drives it with no
+buffer in between (read from the final database). Its input slew is 104.1,
+78.5 and 67.6 ps at SS, TT and FF (``make clock-slew``, below).
+
 Clock tree input slew
 ---------------------
 
