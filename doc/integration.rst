@@ -8,15 +8,13 @@ function in the DMU specification.
 
 ``make handoff`` writes the views that you receive into ``build/handoff/``,
 from the database named by ``HANDOFF_DB``. By default that is the database of
-the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it. The
-figures in these notes come from views built from the Vt-recovery ECO's
-database of run 6, after run 6's timing ECO, unless they name run 5 or
-run 9 or run 10. That database is not signed off: its clock skew and slew
-and two DRC rules miss. Release 1.0 is run 10's Vt-recovery ECO database,
-which ``make signoff`` built from a clean checkout and which passes
-sign-off, as does the final database under it; run 10 repeats run 9. The
-check results of the views built from it are in "Check results of release
-1.0" below; the other figures have not been read again on these views.
+the Vt-recovery ECO, ``build/flow/vt_eco.odb``, with its GDS beside it.
+Release 1.0 is run 10's Vt-recovery ECO database, which ``make signoff``
+built from a clean checkout and which passes sign-off, as does the final
+database under it; run 10 repeats run 9. The figures in these notes come
+from the views that run 10's ``make handoff`` built from it and from run
+10's sign-off runs, unless they name an earlier run. The check results of
+earlier runs' views follow those of release 1.0 in "Hand-off views".
 
 Clocks
 ------
@@ -42,20 +40,30 @@ their clock tree paths.
      - ``axi_clk`` mean (ps)
      - ``axi_clk`` earliest to latest (ps)
    * - SS
-     - 325.5
-     - 261.9 to 384.3
-     - 336.7
-     - 327.3 to 347.1
+     - 270.6
+     - 226.0 to 326.0
+     - 329.1
+     - 320.8 to 337.0
    * - TT
-     - 259.3
-     - 209.8 to 318.3
-     - 248.2
-     - 241.3 to 256.0
+     - 213.9
+     - 177.2 to 273.0
+     - 249.9
+     - 243.7 to 255.5
    * - FF
-     - 225.6
-     - 182.4 to 286.7
-     - 196.8
-     - 191.2 to 203.2
+     - 184.5
+     - 151.0 to 247.5
+     - 207.8
+     - 202.8 to 212.0
+
+The means are those of ``dmu_ss.latency``, ``dmu_tt.latency`` and
+``dmu_ff.latency``, and the ranges the rising clock tree paths of the
+Liberty models. Both are taken without a driver on the clock pins, as the
+models are written. Sign-off's clocks check, with the constraints' BUFx4
+driver on each clock pin, reads the mean ``clk`` arrival as 310.2, 236.6 and
+199.3 ps at SS, TT and FF, and the ``axi_clk`` arrival as 335.6, 254.1 and
+210.5 ps, on the final database. The ``clk`` pin drives about 127 um of wire to
+the tree's root buffer with no buffer in between, so its arrival depends
+more on the driver than ``axi_clk``'s does.
 
 At SS the earliest ``clk`` arrival is at the word register of the red
 store, beside its SRAMs.
@@ -155,11 +163,12 @@ and the abstract blocks M1 to M9 over the whole outline, so you join the block
 on its M9 straps and route no signal over it.
 
 The block's own limit is a static drop of 3% a rail, counting 5 mW for each
-SRAM. Sign-off's analysis of run 5's routed database, with ideal supplies at
-the M9 pins, gave 2.31% on ``VDD`` and 1.54% on ``VSS``. The drops of the chip's
-grid and the block's add, so if the chip holds each rail to 3% from its bumps
-to the cells, its grid may drop at most 0.69% on ``VDD`` and 1.46% on ``VSS`` up
-to the block's pins. The drop of the ECO's database has not been measured.
+SRAM. Sign-off's analysis of release 1.0, with ideal supplies at the M9
+pins, gave 1.95% on ``VDD`` and 1.38% on ``VSS`` for the Vt-recovery ECO's
+database, and 1.96% and 1.38% for the final database under it. The drops of
+the chip's grid and the block's add, so if the chip holds each rail to 3%
+from its bumps to the cells, its grid may drop at most 1.04% on ``VDD`` and
+1.62% on ``VSS`` up to the block's pins.
 
 North and south pin order
 -------------------------
@@ -167,7 +176,8 @@ North and south pin order
 ``scripts/pin_order.tcl`` writes the pin order from the database that
 ``make handoff`` reads. It writes every north and south pin, west to east, with
 its layer and x position to ``build/handoff/dmu_pin_order.csv``, and the table
-below to ``build/handoff/dmu_pin_order.rst``. This table was written from run
+below to ``build/handoff/dmu_pin_order.rst``. This table was written from
+release 1.0's Vt-recovery ECO database, and equals the one written from run
 5's final database. Pins sit on the track grid of their layer, so the step
 between two pins is not constant.
 
@@ -299,13 +309,133 @@ chip with the block as one cell. In the chip's SDC, keep the block's
 exceptions on the resets and its case analysis of ``scan_en``, and replace its
 port delays with the chip's own paths.
 
-The views of run 5 took 10.5 minutes on three threads: 1.6 to 2.0 minutes for
-each corner, 0.4 minutes for the abstract and netlists, and 2.3 to 2.5 minutes
-for each mode's constraints. The checks took 30 seconds.
+In run 10 the views took 10.1 minutes, one session after another: 1.6
+to 1.8 minutes for each corner, 0.4 minutes for the abstract and netlists,
+and 2.4 and 2.3 minutes for the two modes' constraints, after the GDS copy.
 
-Check results on run 6
-~~~~~~~~~~~~~~~~~~~~~~
+Check results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The views were built from the Vt-recovery ECO's database of run 10, which
+passes sign-off (``signoff/dmu_vt.toml``), by ``make handoff`` in run 10's
+``make signoff``, and checked by ``make handoff-check`` there, which passed.
+Run 9's views gave the same figures. The abstract
+check passed with 998 pins, the size of the die and both supplies on M9, 12
+shapes each; the SPEF check passed at every corner, with parasitics for all
+60,743 nets that join two or more pins or ports. The timing check passed at
+every interface at SS and FF, and reported TT. Setup and hold in the models,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - pixel in
+     - 222.0
+     - 136.5
+     - 364.8
+     - 57.7
+   * - pixel out
+     - 137.9
+     - 159.7
+     - 263.3
+     - 73.9
+   * - compensation write in
+     - 122.9
+     - 51.5
+     - 273.2
+     - 20.7
+   * - compensation write out
+     - 184.6
+     - 240.9
+     - 302.0
+     - 124.7
+   * - sense in
+     - 104.2
+     - 59.5
+     - 232.9
+     - 28.0
+   * - sense out
+     - 1.3
+     - 154.5
+     - 173.0
+     - 64.7
+   * - axi in
+     - 329.0
+     - 111.2
+     - 587.1
+     - 50.1
+   * - axi out
+     - 606.4
+     - 114.1
+     - 717.9
+     - 50.6
+   * - scan in
+     - 128.7
+     - 58.1
+     - 279.8
+     - 34.1
+   * - scan out
+     - 98.7
+     - 138.3
+     - 221.2
+     - 68.4
+
+The sense exit's setup at SS, +1.3 ps, is the thinnest figure. The models
+carry no on-chip variation (below), so leave margin at the sense interface
+or time the block flat.
+
+``make handoff-check`` does not read the mode constraints. ``dmu_func.sdc``
+was read once by hand in OpenSTA (``sta``) on ``dmu.v``, with the libraries
+and the SPEF of SS and then of FF: first as written, with the derates that
+it carries, then with every derate set to 1.0. ``dmu_shift.sdc`` was not
+read. In ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As written
+     - Derates at 1.0
+     - Sign-off, Vt-recovery ECO's database
+   * - setup WNS at SS
+     - +3.46, input ``sense_in_data[246]``
+     - +47.68
+     - +4.5, inside the block
+   * - hold WNS at SS
+     - +10.57, from ``scan_in[16]``
+     - +27.49
+     - +10.6, from ``scan_in[16]``
+   * - hold WNS at FF
+     - +1.93
+     - +6.81
+     - +1.9
+   * - setup of ``sense_out_data[228]`` at SS
+     - +34.36
+     - +49.71
+     - +29.0
+   * - hold of ``scan_in[16]`` at SS
+     - +10.57
+     - +47.71
+     - +10.6 (the SS model: +46.8, no variation)
+
+The written constraints count each ``clk`` budget from the clock pin of one
+register, ``u_config.u_tables_green.g_recip[10].u_recip.data_out[18]``, in
+place of the mean clock arrival that sign-off computes, so their input and
+output slacks differ from sign-off's by a few ps to tens of ps, as at
+``sense_out_data[228]``. The internal paths give sign-off's figures.
+
+Earlier views: run 6
+~~~~~~~~~~~~~~~~~~~~
+
+The views were built from the Vt-recovery ECO's database of run 6, after
+run 6's timing ECO. That database is not signed off: its port-register skew
+and clock slew at four pins miss, and two DRC rules fail at the power grid's
+stacked vias, while its timing, routing, LVS and electrical checks pass.
 The abstract check passed with 998 pins and the two supplies on M9, 12
 shapes each. The SPEF check passed at every corner, and each SPEF gives
 parasitics for all 65,267 nets that join two or more pins or ports. Of the 53
@@ -401,8 +531,8 @@ clock gate whose scan enable is held at 1, so it left 6,912 endpoints untimed,
 those that the registers behind the gates capture or feed. Sign-off times
 them.
 
-Check results on run 8
-~~~~~~~~~~~~~~~~~~~~~~
+Earlier views: run 8
+~~~~~~~~~~~~~~~~~~~~
 
 The views were also built from the Vt-recovery ECO's database of run 8, whose
 final database misses setup by 25.9 ps at four internal endpoints and the
@@ -419,82 +549,6 @@ at SS, and the output budget counts from that mean. Every other interface
 passed at SS and FF, with hold of at least 22.9 ps (compensation write in,
 at FF).
 
-Check results of release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The views were built from the Vt-recovery ECO's database of run 10, which
-passes sign-off (``signoff/dmu_vt.toml``), by ``make handoff`` in run 10's
-``make signoff``, and checked by ``make handoff-check`` there, which passed.
-Run 9's views gave the same figures. The abstract
-check passed with 998 pins, the size of the die and both supplies on M9, 12
-shapes each; the SPEF check passed at every corner, with parasitics for all
-60,743 nets that join two or more pins or ports. The timing check passed at
-every interface at SS and FF, and reported TT. Setup and hold in the models,
-in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - pixel in
-     - 222.0
-     - 136.5
-     - 364.8
-     - 57.7
-   * - pixel out
-     - 137.9
-     - 159.7
-     - 263.3
-     - 73.9
-   * - compensation write in
-     - 122.9
-     - 51.5
-     - 273.2
-     - 20.7
-   * - compensation write out
-     - 184.6
-     - 240.9
-     - 302.0
-     - 124.7
-   * - sense in
-     - 104.2
-     - 59.5
-     - 232.9
-     - 28.0
-   * - sense out
-     - 1.3
-     - 154.5
-     - 173.0
-     - 64.7
-   * - axi in
-     - 329.0
-     - 111.2
-     - 587.1
-     - 50.1
-   * - axi out
-     - 606.4
-     - 114.1
-     - 717.9
-     - 50.6
-   * - scan in
-     - 128.7
-     - 58.1
-     - 279.8
-     - 34.1
-   * - scan out
-     - 98.7
-     - 138.3
-     - 221.2
-     - 68.4
-
-The sense exit's setup at SS, +1.3 ps, is the thinnest figure. The models
-carry no on-chip variation (below), so leave margin at the sense interface
-or time the block flat.
-
 What the views rest on
 ----------------------
 
@@ -503,14 +557,14 @@ What the views rest on
 * The Liberty models carry no on-chip variation, because
   ``write_timing_model`` ignores the SDC's derates (it wrote the same arcs with
   and without them). Sign-off times with 5% on cells and nets and 10% on the
-  SRAMs. The flat netlist shows the hold of ``scan_in[16]`` at SS as 21.6 ps
-  without the derates, close to the model's 22.6 ps, and as a miss of
-  15.2 ps with them. Add your own margin to the models' arcs, or time the
-  block flat.
+  SRAMs. On release 1.0 the flat netlist shows the hold of ``scan_in[16]``
+  at SS as +47.7 ps without the derates, close to the SS model's +46.8 ps,
+  and as +10.6 ps with them. Add your own margin to the models' arcs, or
+  time the block flat.
 * The input arcs of the models are single values, taken with no driver on
   the port, and the models cover the functional mode only.
 * ASAP7 has one set of extraction rules, so the three SPEF files carry the
   same parasitics. Only the cell libraries differ between the corners.
-* Run 6's database after its ECOs is not signed off. Its port-register skew
-  and clock slew at four pins miss, and two DRC rules fail at the power
-  grid's stacked vias. Its timing, routing, LVS and electrical checks pass.
+* Release 1.0's Vt-recovery ECO database, from which the views are written,
+  passes sign-off at SS, TT and FF. The views themselves are checked only
+  by ``make handoff-check`` and the reading of the constraints above.
