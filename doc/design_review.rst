@@ -72,7 +72,7 @@ First review
      - The clock trunk ended at the die centre, which lies on the green SRAM column or its read-pin edge.
      - The trunk ends in the green lane region at mid-height, clear of the columns.
      - clock tree stage
-     - passes: the register tree's root buffer stands at (136.84, 88.83) um in the green lane region, between the green column's pin edge at 116.63 um and the sense corridor (run 10), as the clock tree picture of run 9's record shows; run 10's picture equals it
+     - passes: the trunk runs at y = 90.99 um from the ``clk`` pin through buffers at x = 9.61 um (control strip), 66.64 um (red lane) and 126.95 um to the register tree's root ``clkbuf_0_clk_regs`` at (133.16, 90.99) um in the green lane region, between the green column's pin edge at 116.63 um and the sense corridor (run 10), as the clock tree picture of run 9's record shows; run 10's picture equals it
    * - DR-10
      - medium
      - 17 scan chains planned on one ``scan_in`` and ``scan_out`` port.

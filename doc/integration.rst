@@ -61,9 +61,10 @@ Liberty models. Both are taken without a driver on the clock pins, as the
 models are written. Sign-off's clocks check, with the constraints' BUFx4
 driver on each clock pin, reads the mean ``clk`` arrival as 310.2, 236.6 and
 199.3 ps at SS, TT and FF, and the ``axi_clk`` arrival as 335.6, 254.1 and
-210.5 ps, on the final database. The ``clk`` pin drives about 127 um of wire to
-the tree's root buffer with no buffer in between, so its arrival depends
-more on the driver than ``axi_clk``'s does.
+210.5 ps, on the final database. The ``clk`` pin presents 20.3 fF, most of
+it about 127 um of wire to the root buffer of the clock gates' tree, which
+has no buffer at the pin, against 1.4 fF on ``axi_clk``; so the ``clk``
+arrival depends more on your clock driver than ``axi_clk``'s does.
 
 At SS the earliest ``clk`` arrival is at the word register of the red
 store, beside its SRAMs.

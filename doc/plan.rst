@@ -769,12 +769,17 @@ run 8's placement but moved the port registers away from the mean, so a
 fix has to place the level-5 buffers off the columns' edges before the
 tree's balancing, not after it.
 
-The trunk as built differs from the table above: the tree builder placed no
-buffer in the control strip or the red lane, so the ``clk`` pin drives the
-register tree's root buffer ``clkbuf_0_clk`` at (136.84, 88.83) um in the
-green lane region over about 127 um of wire. Its input slew on release 1.0
-is 104.1, 78.5 and 67.6 ps at SS, TT and FF (``make clock-slew``). The root
-stands where the table plans it.
+On release 1.0 the register tree's trunk is as the table plans it: BUFx12f
+buffers at x = 9.61 um (control strip), 66.64 um (red lane), 126.95 and
+130.19 um along y = 90.99 um, and the root ``clkbuf_0_clk_regs`` at
+(133.16, 90.99) um in the green lane region. The clock gates' tree is built
+on the ``clk`` net itself, so the ``clk`` pin also drives that tree's root
+buffer ``clkbuf_0_clk`` at (136.84, 88.83) um over about 127 um of wire
+with no buffer in between. That input slews 104.1, 78.5 and 67.6 ps at SS,
+TT and FF (``make clock-slew``), and the wire is most of the 20.3 fF that
+the ``clk`` pin presents to the chip (1.4 fF on ``axi_clk``), so the gated
+registers' clock arrival depends on the chip's clock driver more than it
+would behind a buffer at the pin.
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.

@@ -146,12 +146,18 @@ the registers on paths between the two clocks, from the final stage's report
    FF      199.3 ps    210.5 ps       203.2 ps           210.4 ps
 
 The ``axi_clk`` tree's crossing registers are clocked 13.8 ps after those
-of ``clk`` at SS and 7.2 ps after at FF, inside the plan's 30 ps. The
-register tree's root buffer ``clkbuf_0_clk`` stands at (136.84, 88.83) um
-in the green lane region, between the green column's pin edge at
-x = 116.63 um and the sense corridor, and the ``clk`` pin drives it with no
-buffer in between (read from the final database). Its input slew is 104.1,
-78.5 and 67.6 ps at SS, TT and FF (``make clock-slew``, below).
+of ``clk`` at SS and 7.2 ps after at FF, inside the plan's 30 ps.
+
+Read from the final database: the register tree's trunk runs at
+y = 90.99 um from the ``clk`` pin through BUFx12f buffers at x = 9.61 um
+(control strip), 66.64 um (red lane), 126.95 um and 130.19 um to the
+register tree's root ``clkbuf_0_clk_regs`` at (133.16, 90.99) um in the
+green lane region, between the green column's pin edge at x = 116.63 um and
+the sense corridor. The clock gates' tree is built on the ``clk`` net
+itself, so the ``clk`` pin also drives its root buffer ``clkbuf_0_clk`` at
+(136.84, 88.83) um, over about 127 um of wire with no buffer in between.
+That input slews 104.1, 78.5 and 67.6 ps at SS, TT and FF, and the trunk's
+first buffer 90.6, 59.1 and 42.6 ps (``make clock-slew``, below).
 
 Clock tree input slew
 ---------------------
