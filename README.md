@@ -116,7 +116,12 @@ Open:
   buffer inputs behind level-5 buffers that stand at the SRAM columns'
   edges, and up to 107.9 ps at the clock gates of the green reciprocal
   tables (173 tree and 35 gate inputs over 60 ps at TT, all under the
-  flow's 260 ps; run 10's final database, `runs/r10-release.rst`).
+  flow's 260 ps; run 10's final database, `runs/r10-release.rst`);
+- the `clk` pin has no buffer of its own: beside the register tree's first
+  trunk buffer it drives the root buffer of the clock gates' tree over
+  about 127 um of wire, 15.6 of the pin's 20.3 fF, and that input slews
+  104.1 ps at SS, so the gated registers' clock arrival depends on the
+  chip's clock driver (run 10; DMU integration notes, "Clocks").
 
 ## Building and testing
 
@@ -131,8 +136,9 @@ Run the tests as CI does:
 This runs the model's self-test, the function checks of `signoff`
 (lock, design, bench, coverage, mutants), the flow through placement with its
 checks, the floorplan check and the early sign-off. A run in a fresh clone
-took about 18 minutes on this 15-core machine when it was otherwise idle
-(commit `3a2145a`). Fresh clones of commits `8f586e8`, `d695f99`,
+of the release commit `ce1f0f7` with an empty `HOME` took 21 min 17 s on
+this 15-core machine when it was otherwise idle, and about 18 minutes for
+commit `3a2145a`. Fresh clones of commits `8f586e8`, `d695f99`,
 `6cc6410` and `9fb2748` passed too, in 75, 31, 35 and 91 minutes at low
 priority beside other runs (the last beside a 14-thread detailed route).
 
