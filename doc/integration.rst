@@ -323,9 +323,16 @@ passes sign-off (``signoff/dmu_vt.toml``), by ``make handoff`` in run 10's
 Run 9's views gave the same figures. The abstract
 check passed with 998 pins, the size of the die and both supplies on M9, 12
 shapes each; the SPEF check passed at every corner, with parasitics for all
-60,743 nets that join two or more pins or ports. The timing check passed at
-every interface at SS and FF, and reported TT. Setup and hold in the models,
-in ps:
+60,743 nets that join two or more pins or ports.
+
+The timing check of run 10 also put the port driver on the clock pins,
+while the budgets count from the latency file's mean arrival after the edge
+at the pins. The driver delayed the edge, so every output read tighter and
+every input looser than the budgets mean, by the driver's delay into the
+``clk`` pin's 20.3 fF: in run 10 the sense exit's setup at SS read +1.3 ps,
+36.6 ps less than below. The check now drives the data inputs only. Run by hand
+on run 10's models, the corrected check passed at every interface at SS
+and FF, and reported TT. Setup and hold in the models, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -336,59 +343,71 @@ in ps:
      - FF setup
      - FF hold
    * - pixel in
-     - 222.0
-     - 136.5
-     - 364.8
-     - 57.7
+     - 185.4
+     - 173.1
+     - 348.3
+     - 74.2
    * - pixel out
-     - 137.9
-     - 159.7
-     - 263.3
-     - 73.9
-   * - compensation write in
-     - 122.9
-     - 51.5
-     - 273.2
-     - 20.7
-   * - compensation write out
-     - 184.6
-     - 240.9
-     - 302.0
-     - 124.7
-   * - sense in
-     - 104.2
-     - 59.5
-     - 232.9
-     - 28.0
-   * - sense out
-     - 1.3
-     - 154.5
-     - 173.0
-     - 64.7
-   * - axi in
-     - 329.0
-     - 111.2
-     - 587.1
-     - 50.1
-   * - axi out
-     - 606.4
-     - 114.1
-     - 717.9
-     - 50.6
-   * - scan in
-     - 128.7
-     - 58.1
+     - 174.5
+     - 123.1
      - 279.8
-     - 34.1
-   * - scan out
-     - 98.7
-     - 138.3
-     - 221.2
-     - 68.4
+     - 57.4
+   * - compensation write in
+     - 86.2
+     - 88.2
+     - 256.7
+     - 37.2
+   * - compensation write out
+     - 221.3
+     - 204.3
+     - 318.5
+     - 108.2
+   * - sense in
+     - 67.5
+     - 96.1
+     - 216.3
+     - 44.5
+   * - sense out
+     - 37.9
+     - 117.8
+     - 189.5
+     - 48.2
+   * - axi in
+     - 326.1
+     - 114.1
+     - 585.6
+     - 51.5
+   * - axi out
+     - 609.3
+     - 111.2
+     - 719.3
+     - 49.2
+   * - scan in, bits 0 to 15
+     - 92.0
+     - 94.8
+     - 263.2
+     - 50.6
+   * - scan out, bits 0 to 15
+     - 135.4
+     - 101.6
+     - 237.7
+     - 51.9
+   * - scan in, bit 16
+     - 1124.7
+     - 49.8
+     - 1173.3
+     - 30.3
+   * - scan out, bit 16
+     - 1059.1
+     - 161.8
+     - 1136.4
+     - 89.8
 
-The sense exit's setup at SS, +1.3 ps, is the thinnest figure. The models
-carry no on-chip variation (below), so leave margin at the sense interface
-or time the block flat.
+The thinnest figures are the sense exit's setup at SS, +37.9 ps, and the
+hold of ``scan_in[16]`` at FF, +30.3 ps. The models carry no on-chip
+variation (below): sign-off, with 5% on cells and nets, gives the sense
+exit +29.0 ps of setup at SS. Leave margin at the sense interface or time
+the block flat.
 
 ``make handoff-check`` does not read the mode constraints. ``dmu_func.sdc``
 was read once by hand in OpenSTA (``sta``) on ``dmu.v``, with the libraries
@@ -422,7 +441,7 @@ read. In ps:
    * - hold of ``scan_in[16]`` at SS
      - +10.57
      - +47.71
-     - +10.6 (the SS model: +46.8, no variation)
+     - +10.6 (the SS model: +49.8, no variation)
 
 The written constraints count each ``clk`` budget from the clock pin of one
 register, ``u_config.u_tables_green.g_recip[10].u_recip.data_out[18]``, in
@@ -559,7 +578,7 @@ What the views rest on
   ``write_timing_model`` ignores the SDC's derates (it wrote the same arcs with
   and without them). Sign-off times with 5% on cells and nets and 10% on the
   SRAMs. On release 1.0 the flat netlist shows the hold of ``scan_in[16]``
-  at SS as +47.7 ps without the derates, close to the SS model's +46.8 ps,
+  at SS as +47.7 ps without the derates, close to the SS model's +49.8 ps,
   and as +10.6 ps with them. Add your own margin to the models' arcs, or
   time the block flat.
 * The input arcs of the models are single values, taken with no driver on

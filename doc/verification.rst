@@ -269,6 +269,11 @@ Each of the project's own checks was run once on a bad input and failed:
        longer, and its FF model cut in half
      - fails the compensation write input at SS (setup -101.0 ps) and the
        load at FF (a syntax error), exit status 1
+   * - ``scripts/check_handoff_timing.py``, as corrected to drive the data
+       inputs only
+     - run 10's SS model with the rising arc of ``sense_out_valid`` 250 ps
+       longer
+     - fails the sense exit at SS (setup -58.2 ps), exit status 1
    * - ``scripts/check_handoff_spef.py``
      - run 5's SS SPEF without the parasitics of one net
      - fails at SS with net ``_00499_`` missing, exit status 1
@@ -283,7 +288,10 @@ after the minimum reset (the shortest passing core reset was 47 cycles, on
 the RTL of commit ``321404a``), the write data proof, the scan shift run with 17 of
 17 chains on the final netlist, and the three hand-off checks on the views
 that ``make handoff`` built from the Vt-recovery ECO's database, with the
-results given in the DMU integration notes (Hand-off views).
+results given in the DMU integration notes (Hand-off views). The Liberty
+model check was corrected after that run (it drove the clock pins as well
+as the data inputs) and passes on run 10's models when run by hand; no
+``make signoff`` has run it yet.
 
 The registers' clock skew at the ports, their clock slew and the clock
 arrivals are measured by sign-off's clocks check, so the project writes no

@@ -208,7 +208,11 @@ for corner in args.corners:
     lines.append("# tree delay out of its arcs, as if the block's registers were ideal too.")
     lines.append("set_propagated_clock [all_clocks]")
     lines.append("")
-    lines.append(f"set_driving_cell -lib_cell {driver_cell} -pin Y [all_inputs]")
+    lines.append("# Drive the data inputs only. The budgets count from the mean arrival")
+    lines.append("# after the edge at the block's clock pins, the latency file's figure,")
+    lines.append("# so the clock edge stands at the pins: a driver there would delay it")
+    lines.append("# and move every budget by the driver's delay.")
+    lines.append(f"set_driving_cell -lib_cell {driver_cell} -pin Y [all_inputs -no_clocks]")
     lines.append(f"set_load {conditions['load_ff']} [all_outputs]")
     lines.append("set_case_analysis 0 [get_ports scan_en]")
     for port, (clock, (low, high)) in budgets.items():
