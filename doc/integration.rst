@@ -330,8 +330,10 @@ while the budgets count from the latency file's mean arrival after the edge
 at the pins. The driver delayed the edge, so every output read tighter and
 every input looser than the budgets mean, by the driver's delay into the
 ``clk`` pin's 20.3 fF: in run 10 the sense exit's setup at SS read +1.3 ps,
-36.6 ps less than below. The check now drives the data inputs only. Run by hand
-on run 10's models, the corrected check passed at every interface at SS
+36.6 ps less than below. The check now drives the data inputs only.
+``make handoff-check`` at commit ``30eeaf4``, on run 10's build and views
+(no stage rebuilt), passed all three checks with the same abstract and SPEF
+figures, and the corrected timing check passed at every interface at SS
 and FF, and reported TT. Setup and hold in the models, in ps:
 
 .. list-table::

@@ -290,8 +290,8 @@ the RTL of commit ``321404a``), the write data proof, the scan shift run with 17
 that ``make handoff`` built from the Vt-recovery ECO's database, with the
 results given in the DMU integration notes (Hand-off views). The Liberty
 model check was corrected after that run (it drove the clock pins as well
-as the data inputs) and passes on run 10's models when run by hand; no
-``make signoff`` has run it yet.
+as the data inputs). ``make handoff-check`` at commit ``30eeaf4`` on run
+10's build passed with it; no ``make signoff`` has run it yet.
 
 The registers' clock skew at the ports, their clock slew and the clock
 arrivals are measured by sign-off's clocks check, so the project writes no

@@ -107,8 +107,8 @@ The project's own checks in the same ``make signoff``:
 The Liberty model check then put the port driver on the clock pins too,
 which delayed the clock edge against the budgets' reference by the driver's
 delay. It was corrected after this run to drive the data inputs only, and
-the corrected check, run by hand on this run's models, passed at every
-interface; the sense exit's setup at SS reads +37.9 ps and the thinnest
+``make handoff-check`` at commit ``30eeaf4`` on this run's build (no stage
+rebuilt) passed with the corrected check at every interface; the sense exit's setup at SS reads +37.9 ps and the thinnest
 hold is ``scan_in[16]``'s at FF, +30.3 ps (DMU integration notes, "Check
 results of release 1.0").
 

@@ -62,7 +62,7 @@ coverage and mutant figures come from the same sign-off run.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, 2 survivors (`doc/verification.rst`) | met |
 | Cells | about 50,000 (estimate) | 48,749 synthesized (`synth_cells`), 45,920 logic cells at sign-off's count, 58,835 placed and routed in run 10 | recorded |
 | TT leakage before and after the ECO | reported | run 10: cells 150.08 uW before and 121.27 uW after the Vt-recovery ECO; SRAMs 773.4 uW both times (estimate, from the SRAM model's Liberty) (`make leakage`) | recorded |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from run 10's Vt-recovery ECO database; `make handoff-check` passes: abstract (998 pins, supplies on M9), SPEF at each corner, and the Liberty models of SS, TT and FF against the port budgets in a wrapper. That check, corrected since (it drove the clock pins too), passes on run 10's models by hand: thinnest the sense exit's setup at SS, +37.9 ps in the model (+1.3 ps before the correction) | met |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC per mode | built by `make handoff` from run 10's Vt-recovery ECO database; `make handoff-check` passes: abstract (998 pins, supplies on M9), SPEF at each corner, and the Liberty models of SS, TT and FF against the port budgets in a wrapper. That check, corrected since (it drove the clock pins too), passes in `make handoff-check` at commit `30eeaf4` on run 10's build: thinnest the sense exit's setup at SS, +37.9 ps in the model (+1.3 ps before the correction) | met |
 
 ## What is closed and what is open
 
