@@ -781,6 +781,20 @@ the ``clk`` pin presents to the chip (1.4 fF on ``axi_clk``), so the gated
 registers' clock arrival depends on the chip's clock driver more than it
 would behind a buffer at the pin.
 
+A buffer at the pin was tried once on run 10's placement (tree stage on 4
+threads, stopped after balancing; nothing routed). A BUFx12f of the gate
+tree's own, placed beside the trunk's first buffer, took the wire off the
+pin, which then carried two buffer inputs. After the tree builder the mean
+``clk`` arrival at SS was 303.5 ps against run 10's 329.6 ps, but the gate
+tree now came later than the registers behind no gate: the gate pass found
+119 late gate groups against 74 and moved 96 of them up, the leaf pass
+delayed 82 and 78 leaf groups against 32 and 30, and 686 buffers went in to
+balance the tree against 489. After balancing the register spread at SS was
+85.3 ps against 70.1 ps, and the port registers stood 42.6 ps from the mean
+of all registers at SS against 37.0 ps, over sign-off's 42.1 ps before any
+routing, so the trial was stopped. A buffer at the pin needs the passes'
+targets, or the gate tree's root, set again to the tree that it gives.
+
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
 
