@@ -122,7 +122,9 @@ Open:
   trunk buffer it drives the root buffer of the clock gates' tree over
   about 127 um of wire, 15.6 of the pin's 20.3 fF, and that input slews
   104.1 ps at SS, so the gated registers' clock arrival depends on the
-  chip's clock driver (run 10; DMU integration notes, "Clocks").
+  chip's clock driver (run 10; DMU integration notes, "Clocks"). A buffer
+  at the pin, tried once at the tree stage, left the port registers 42.6 ps
+  from the mean at SS (DMU specification, "Clocks, scan and Vt").
 
 ## Building and testing
 
