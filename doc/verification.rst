@@ -291,7 +291,8 @@ that ``make handoff`` built from the Vt-recovery ECO's database, with the
 results given in the DMU integration notes (Hand-off views). The Liberty
 model check was corrected after that run (it drove the clock pins as well
 as the data inputs). ``make handoff-check`` at commit ``30eeaf4`` on run
-10's build passed with it; no ``make signoff`` has run it yet.
+10's build passed with it, and so did run 11's ``make signoff`` from a
+clean checkout of ``a9b4e9d``, which repeats run 10.
 
 The registers' clock skew at the ports, their clock slew and the clock
 arrivals are measured by sign-off's clocks check, so the project writes no

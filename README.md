@@ -16,7 +16,10 @@ stage, the final database, the Vt-recovery ECO and the hand-off views, and
 gave SIGNOFF PASS for `signoff/dmu.toml` on the final database and for
 `signoff/dmu_vt.toml` on the Vt-recovery ECO's database, with every project
 check passing (run 10, `runs/r10-release.rst`). `signoff run ... --release`
-then gave SIGNOFF PASS for both configurations on that run's databases. The
+then gave SIGNOFF PASS for both configurations on that run's databases.
+Run 11 (`runs/r11-main.rst`), `make signoff` in a fresh clone of main at
+`a9b4e9d` with the corrected Liberty model check, repeated run 10's
+figures and passed every check too. The
 release commit differs from `76803d4` only in this README, the
 documentation, the run records and the clock tree slew report
 (`scripts/clock_slew.tcl` and `make clock-slew`, which neither a stage nor
