@@ -46,16 +46,18 @@ PYTHON_EXE ?= python3
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk flow/dmu_flow.sdc flow/dmu_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/names.tcl flow/layout.tcl flow/pins.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/names.tcl flow/layout.tcl flow/fences.tcl flow/gp_prepare.tcl flow/gp_finish.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
-REPORT_INPUTS := flow/report_place.tcl flow/picture.py flow/dmu_func.sdc
+PLACE_INPUTS := flow/place.mk flow/names.tcl flow/layout.tcl flow/fences.tcl flow/gp_prepare.tcl flow/gp_finish.tcl flow/scan_stitch.tcl \
+  flow/spares.tcl flow/spare_names.tcl flow/place_repair.tcl flow/place_finish.tcl
+REPORT_INPUTS := flow/report_place.tcl flow/spare_names.tcl flow/picture.py flow/dmu_func.sdc
 CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing_summary.tcl \
   flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
 GROUTE_INPUTS := flow/route.mk flow/groute_prepare.tcl flow/groute_finish.tcl
 ROUTE_INPUTS := flow/route.mk flow/droute.mk
-ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_vt.tcl flow/timing_summary.tcl flow/cts.mk flow/droute.mk flow/dmu_flow.sdc flow/dmu_func.sdc
+ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_vt.tcl flow/timing_summary.tcl flow/spare_names.tcl flow/cts.mk flow/droute.mk flow/dmu_flow.sdc flow/dmu_func.sdc
 FINAL_INPUTS := flow/final.mk flow/final_prepare.tcl flow/report_final.tcl flow/layout_picture.py flow/clock_picture.py \
-  flow/timing_summary.tcl flow/dmu_func.sdc
-VT_ECO_INPUTS := flow/vt_eco.tcl flow/timing_summary.tcl flow/dmu_func.sdc flow/config_route.mk
+  flow/timing_summary.tcl flow/spare_names.tcl flow/dmu_func.sdc
+VT_ECO_INPUTS := flow/vt_eco.tcl flow/timing_summary.tcl flow/spare_names.tcl flow/dmu_func.sdc \
+  flow/config_route.mk
 
 .PHONY: all synth floorplan place report cts groute route eco final vt_eco ci-place check-floorplan early signoff four-state formal scan-shift ci clean FORCE
 all: report final
@@ -90,12 +92,20 @@ $(STAMPS)/floorplan: $(STAMPS)/synth $(STAMPS)/floorplan.hash
 	$(ORFS) do-floorplan
 	touch $@
 
-# Global placement, scan stitch, repair and detailed placement
+# Global placement, scan stitch, spare cells, repair and detailed placement
 $(STAMPS)/place: $(STAMPS)/floorplan $(STAMPS)/place.hash
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	$(call SPARE_CHECK,place,$(BUILD)/placed.odb,)
 	touch $@
+
+# Check the spare groups of a stage's database and list them: every member
+# tied, dont_touch and open, and, after the place stage, the same cells as
+# the place stage's list
+SPARE_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spares_$(1) \
+  SPARE_DB=$(abspath $(2)) SPARE_REPORT=$(CURDIR)/$(BUILD)/spare_cells_$(1).txt \
+  SPARE_EXPECT=$(if $(3),$(CURDIR)/$(3))
 
 # Timing, density and picture of the placed design
 $(STAMPS)/report: $(STAMPS)/place $(STAMPS)/report.hash
@@ -106,6 +116,7 @@ $(STAMPS)/report: $(STAMPS)/place $(STAMPS)/report.hash
 # Clock trees, SRAM clock pins and repair at both corners
 $(STAMPS)/cts: $(STAMPS)/place $(STAMPS)/cts.hash
 	$(ORFS_ROUTE) do-cts
+	$(call SPARE_CHECK,cts,$(RESULTS)/4_cts.odb,$(BUILD)/spare_cells_place.txt)
 	touch $@
 
 # Global route and repair on its parasitics
@@ -139,6 +150,7 @@ $(STAMPS)/final: $(STAMPS)/eco $(STAMPS)/final.hash
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.gds $(BUILD)/routed.png $(REPORTS)/eco_drc.rpt
 	$(PYTHON_EXE) flow/clock_picture.py $(BUILD)/clock_lines.txt $(BUILD)/clock_tree.png
+	$(call SPARE_CHECK,final,$(BUILD)/final.odb,$(BUILD)/spare_cells_place.txt)
 	touch $@
 
 # Vt-recovery ECO on the final database, and its GDS. The GDS is streamed
@@ -153,6 +165,7 @@ $(STAMPS)/vt_eco: $(STAMPS)/final $(STAMPS)/vt_eco.hash
 	$(ORFS_ROUTE) FLOW_VARIANT=vt_eco do-gds
 	cp $(VT_ECO_RESULTS)/6_final.gds $(BUILD)/vt_eco.gds
 	cp $(RESULTS)/6_final.spef $(BUILD)/vt_eco.spef
+	$(call SPARE_CHECK,vt_eco,$(BUILD)/vt_eco.odb,$(BUILD)/spare_cells_place.txt)
 	touch $@
 
 # Checks of the placed design for CI: placement, macros and supplies, then
@@ -167,6 +180,12 @@ ci-place: $(STAMPS)/place
 	$(CHECK_SDC) RUN_LOG_NAME_STEM=check_func DMU_CHECK_SDC=$(CURDIR)/flow/dmu_func.sdc DMU_CHECK_SETUP=1 || status=1; \
 	$(CHECK_SDC) RUN_LOG_NAME_STEM=check_shift DMU_CHECK_SDC=$(CURDIR)/flow/dmu_shift.sdc DMU_CHECK_SETUP=0 || status=1; \
 	exit $$status
+
+# The committed list of spare cells, from the placed database
+.PHONY: spare-report
+spare-report: $(STAMPS)/place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
+	  SPARE_DB=$(CURDIR)/$(BUILD)/placed.odb SPARE_REPORT=$(CURDIR)/doc/spare_cells.txt
 
 check-floorplan: $(STAMPS)/place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
