@@ -1,7 +1,8 @@
 # DMU spare cell names
 
 # Members of one spare group, by role and master. The library has no 2:1
-# multiplexer, so a mux is built from the NAND2 pair and an inverter.
+# multiplexer: OAI21(A1 = not A, A2 = S, B = NAND2(B, S)) gives S ? B : A
+# from an inverter, a NAND2 and the OAI21.
 set ::dmu_spare_members {
   inverter_1 INVx2_ASAP7_75t_R
   inverter_2 INVx2_ASAP7_75t_R

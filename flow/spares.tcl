@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] spare_names.tcl]
 # except the flops' clock pins, which go on the clock net. The gates, ties
 # and the low net are dont_touch. The flops are not, because the tree
 # builder must move their clock pins onto its leaf nets (ODB-0370 on a
-# dont_touch flop).
+# dont_touch flop). The supply pins are joined here, because
+# global_connect passes over dont_touch cells.
 proc dmu_spare_group {block name x y clock_net} {
   set db [ord::get_db]
   set site [[lindex [$block getRows] 0] getSite]
@@ -41,8 +42,15 @@ proc dmu_spare_group {block name x y clock_net} {
       $inst setLocation $cell_x $row_y
       $inst setPlacementStatus PLACED
       foreach mterm [$master getMTerms] {
+        set type [$mterm getSigType]
+        if {$type in {POWER GROUND}} {
+          set iterm [$inst findITerm [$mterm getName]]
+          $iterm connect [dict get $::dmu_supply_nets $type]
+          $iterm setSpecial
+          continue
+        }
         if {[$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getSigType] eq "CLOCK"} {
+        if {$type eq "CLOCK"} {
           [$inst findITerm [$mterm getName]] connect $clock_net
         } else {
           [$inst findITerm [$mterm getName]] connect $low
@@ -74,6 +82,17 @@ set row_height [$site getHeight]
 set ::dmu_row_orient {}
 foreach row [$block getRows] {
   dict set ::dmu_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Find the supply nets
+set ::dmu_supply_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
+    dict set ::dmu_supply_nets [$net getSigType] $net
+  }
+}
+if {[dict size $::dmu_supply_nets] != 2} {
+  error "no single power and ground net: [dict keys $::dmu_supply_nets]"
 }
 
 # Find each table strip from its registers as placed, the middle 98%

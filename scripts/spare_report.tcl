@@ -31,8 +31,9 @@ if {![dict size $groups]} {
 }
 puts "Checking [dict size $groups] spare groups"
 
-# Return the problems of one spare cell: its master, dont_touch, its inputs
-# on the group's low net or its clock on a clock net, and open outputs
+# Return the problems of one spare cell: its master, dont_touch, its supply
+# pins, its inputs on the group's low net or its clock on a clock net, and
+# open outputs
 proc spare_problems {group role inst master_name} {
   set problems {}
   set master [[$inst getMaster] getName]
@@ -48,10 +49,13 @@ proc spare_problems {group role inst master_name} {
   }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     set pin "[$inst getName]/[$mterm getName]"
-    if {[$mterm getSigType] eq "CLOCK"} {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+        lappend problems "$pin is off its supply net"
+      }
+    } elseif {[$mterm getSigType] eq "CLOCK"} {
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
         lappend problems "$pin is on no clock net"
       }
@@ -168,4 +172,4 @@ if {[llength $problems]} {
   puts "Spare check: [llength $problems] problems"
   exit 1
 }
-puts "Spare check: [dict size $groups] groups complete, tied and dont_touch"
+puts "Spare check: [dict size $groups] groups complete, supplied, tied and dont_touch"
