@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file join $::env(DMU_FLOW_DIR) timing_summary.tcl]
+source [file join $::env(DMU_FLOW_DIR) spare_names.tcl]
 
 # Read both corners, each with the SRAM view
 define_corners slow fast
@@ -29,6 +30,7 @@ read_spef -corner fast $spef
 # Record cells, timing and both trees
 set summary [open $::env(DMU_BUILD_DIR)/final_report.txt w]
 dmu_cell_summary $summary
+dmu_spare_summary $summary
 dmu_timing_summary $summary
 dmu_clock_summary $summary [dmu_crossing_registers]
 close $summary

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(DMU_FLOW_DIR)/spare_names.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(DMU_FLOW_DIR)/dmu_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -29,6 +30,8 @@ set cells 0
 set cell_area 0
 set macro_area 0
 set vt {L 0 R 0 SL 0}
+set spares 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
@@ -42,12 +45,23 @@ foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
     dict incr vt $flavor
   }
+  if {[dmu_is_spare [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
-note [format "Cells %d, cell area %.0f um2, SRAM area %.0f um2, utilization %.1f%%" $cells $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-note [format "Vt: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT, limit 25%%)" [dict get $vt L] [dict get $vt R] [dict get $vt SL] \
-  [expr {100.0 * [dict get $vt SL] / $cells}]]
+set logic [expr {$cells - $spares}]
+note [format "Cells with spares %d, cell area %.0f um2, SRAM area %.0f um2, utilization %.1f%%" $cells $cell_area \
+  $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+note [format "Cells without spares %d, cell area %.0f um2, utilization %.1f%%" $logic \
+  [expr {$cell_area - $spare_area}] [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+note [format "Spare cells %d, %.1f um2, %.2f%% of the cells without spares" $spares $spare_area \
+  [expr {100.0 * $spares / $logic}]]
+note [format "Vt with spares: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT, limit 25%%)" [dict get $vt L] [dict get $vt R] \
+  [dict get $vt SL] [expr {100.0 * [dict get $vt SL] / $cells}]]
+note [format "Vt without spares: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" [dict get $vt L] \
+  [expr {[dict get $vt R] - $spares}] [dict get $vt SL] [expr {100.0 * [dict get $vt SL] / $logic}]]
 
 # Global placement overflow and congestion, from the placer's log
 set log [open $::env(LOG_DIR)/3_3_place_gp.log]

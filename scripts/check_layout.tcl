@@ -1,5 +1,7 @@
 # Vt mix and outline check
 
+source $::env(DMU_FLOW_DIR)/spare_names.tcl
+
 set failures 0
 
 # Print one check's outcome and count a miss
@@ -41,6 +43,8 @@ set micron2 [expr {double($dbu) * $dbu}]
 set flavors {L LVT R RVT SL SLVT SRAM SRAM}
 set count {}
 set area {}
+set spare_count {}
+set spare_area 0.0
 set physical {}
 set physical_area 0.0
 set macros {}
@@ -67,6 +71,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set flavor [dict get $flavors $suffix]
+  if {[dmu_is_spare [$inst getName]]} {
+    dict incr spare_count $flavor
+    set spare_area [expr {$spare_area + $size}]
+  }
   dict incr count $flavor
   dict set area $flavor [expr {([dict exists $area $flavor] ? [dict get $area $flavor] : 0.0) + $size}]
 }
@@ -77,13 +85,24 @@ dict for {flavor number} $count {
   set cell_area [expr {$cell_area + [dict get $area $flavor]}]
 }
 
-# Return a flavor's share of the counted cells in percent
-proc share {flavor} {
-  global count cells
-  if {![dict exists $count $flavor]} {
-    return 0.0
+set spares 0
+dict for {flavor number} $spare_count {
+  incr spares $number
+}
+
+# Return a flavor's share of the counted cells in percent, without the
+# spares or with them
+proc share {flavor {with_spares 0}} {
+  global count cells spare_count spares
+  set number [expr {[dict exists $count $flavor] ? [dict get $count $flavor] : 0}]
+  set total $cells
+  if {!$with_spares} {
+    if {[dict exists $spare_count $flavor]} {
+      set number [expr {$number - [dict get $spare_count $flavor]}]
+    }
+    set total [expr {$cells - $spares}]
   }
-  return [expr {100.0 * [dict get $count $flavor] / $cells}]
+  return [expr {100.0 * $number / $total}]
 }
 
 # Vt mix: SLVT capped throughout, RVT floor after the Vt-recovery ECO
@@ -95,12 +114,17 @@ check "vt mix" {
     error "no standard cells in the database"
   }
   puts "      counted: every standard cell except tap, filler and decap cells, tie cells included, SRAM macros excluded"
+  puts "      judged without the spare cells, all RVT, which would lower the SLVT share and raise the RVT share"
   foreach flavor {LVT RVT SLVT SRAM} {
     if {![dict exists $count $flavor]} continue
     puts [format "      %-5s %7d cells %6.2f%%  %9.1f um2 %6.2f%% of cell area" $flavor [dict get $count $flavor] \
-      [share $flavor] [dict get $area $flavor] [expr {100.0 * [dict get $area $flavor] / $cell_area}]]
+      [share $flavor 1] [dict get $area $flavor] [expr {100.0 * [dict get $area $flavor] / $cell_area}]]
   }
-  puts [format "      total %7d cells" $cells]
+  puts [format "      total %7d cells with spares, %d spare cells, %d without spares" $cells $spares \
+    [expr {$cells - $spares}]]
+  foreach flavor {LVT RVT SLVT} {
+    puts [format "      %-5s %6.2f%% with spares, %6.2f%% without spares" $flavor [share $flavor 1] [share $flavor]]
+  }
   set skipped {}
   dict for {kind number} $physical {
     lappend skipped "$number $kind"
@@ -108,8 +132,10 @@ check "vt mix" {
   if {[llength $skipped]} {
     puts "      not counted: [join $skipped {, }]"
   }
-  report [expr {[share SLVT] <= 25.0}] "slvt share" [format "SLVT %.2f%% of %d cells (at most 25%%)" [share SLVT] $cells]
-  set rvt [format "RVT %.2f%% of %d cells" [share RVT] $cells]
+  set logic [expr {$cells - $spares}]
+  report [expr {[share SLVT] <= 25.0}] "slvt share" \
+    [format "SLVT %.2f%% of %d cells without spares (at most 25%%)" [share SLVT] $logic]
+  set rvt [format "RVT %.2f%% of %d cells without spares" [share RVT] $logic]
   if {$recovery} {
     report [expr {[share RVT] >= 30.0}] "rvt share" "$rvt (at least 30% after the Vt-recovery ECO)"
   } else {
@@ -143,8 +169,10 @@ check outline {
   dict for {name number} $macros {
     lappend macro_list "$number $name"
   }
-  puts [format "INFO  %-22s %.2f%%, cells %.1f um2 and SRAM %.1f um2 (%s) over core %.1f um2" utilization \
+  puts [format "INFO  %-22s %.2f%% with spares, cells %.1f um2 and SRAM %.1f um2 (%s) over core %.1f um2" utilization \
     $utilization $cell_area $macro_area [join $macro_list ", "] $core_area]
+  puts [format "      %.2f%% without the %.1f um2 of spare cells" \
+    [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}] $spare_area]
   puts [format "      %.2f%% with the %.1f um2 of tap, filler and decap cells" $with_physical $physical_area]
 }
 

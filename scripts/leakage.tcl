@@ -1,5 +1,7 @@
 # Leakage at TT by Vt flavor
 
+source $::env(DMU_FLOW_DIR)/spare_names.tcl
+
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/6_final.odb"}]
 set report_file [expr {[info exists ::env(LEAKAGE_REPORT)] ? $::env(LEAKAGE_REPORT) : "$::env(REPORTS_DIR)/leakage_tt.txt"}]
 
@@ -31,6 +33,8 @@ set scene [sta::cmd_scene]
 set flavors {L LVT R RVT SL SLVT SRAM SRAM}
 set count {}
 set leakage {}
+set spares 0
+set spare_leakage 0.0
 set physical 0
 set missing {}
 set instances [get_cells *]
@@ -59,6 +63,10 @@ foreach inst $instances {
   dict incr count $group
   set power [lindex [sta::instance_power $inst $scene] 2]
   dict set leakage $group [expr {([dict exists $leakage $group] ? [dict get $leakage $group] : 0.0) + $power * 1e6}]
+  if {[dmu_is_spare [get_full_name $inst]]} {
+    incr spares
+    set spare_leakage [expr {$spare_leakage + $power * 1e6}]
+  }
 }
 if {[dict size $missing]} {
   error "no TT Liberty view for [join [lrange [dict keys $missing] 0 4] {, }]"
@@ -94,12 +102,18 @@ foreach flavor {LVT RVT SLVT SRAM} {
     [expr {100.0 * $value / $cell_leakage}] [expr {100.0 * $value / $total}]]
 }
 lappend lines [format "%-12s %8d %14.3f %9.2f%% %9.2f%%" "All cells" $cells $cell_leakage 100.0 [expr {100.0 * $cell_leakage / $total}]]
+lappend lines [format "%-12s %8d %14.3f %9.2f%% %9.2f%%" "Spare cells" $spares $spare_leakage \
+  [expr {100.0 * $spare_leakage / $cell_leakage}] [expr {100.0 * $spare_leakage / $total}]]
+lappend lines [format "%-12s %8d %14.3f %9.2f%% %9.2f%%" "No spares" [expr {$cells - $spares}] \
+  [expr {$cell_leakage - $spare_leakage}] [expr {100.0 * ($cell_leakage - $spare_leakage) / $cell_leakage}] \
+  [expr {100.0 * ($cell_leakage - $spare_leakage) / $total}]]
 lappend lines [format "%-12s %8d %14.3f %10s %9.2f%%" "SRAM macros" [dict get $count macro] [dict get $leakage macro] "" \
   [expr {100.0 * [dict get $leakage macro] / $total}]]
 lappend lines [format "%-12s %8s %14.3f" Total "" $total]
 lappend lines ""
 lappend lines "The SRAM figure is an estimate. The macro's only view is the generic fakeram7_256x256 model,"
 lappend lines "with one fixed leakage value at 0.7 V and 25 C, not a characterized TT figure."
+lappend lines "The spare cells, all RVT, are counted with the cells above, and \"No spares\" is the cells without them."
 lappend lines "$physical tap, filler and decap cells have no Liberty view and are not counted."
 lappend lines "State-dependent leakage uses OpenSTA's default pin probabilities, with no SDC or activity file read."
 
