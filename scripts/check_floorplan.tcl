@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source $::env(DMU_FLOW_DIR)/layout.tcl
+source $::env(DMU_FLOW_DIR)/spare_names.tcl
 
 set failures 0
 
@@ -266,20 +267,26 @@ check scan {
   report [expr {$chains == 17 && ![llength $broken]}] "scan chains" "$chains of 17 chains reach their scan_out [join $broken {, }]"
   set missing 0
   set synchronizers 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]} continue
-    if {[string match $::dmu_sync_pattern [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match $::dmu_sync_pattern $name]} {
       incr synchronizers
-      if {[dict exists $on_chain [$inst getName]]} {
-        incr missing
-      }
-    } elseif {![dict exists $on_chain [$inst getName]]} {
+      set wanted 0
+    } elseif {[dmu_is_spare $name]} {
+      incr spares
+      set wanted 0
+    } else {
+      set wanted 1
+    }
+    if {[dict exists $on_chain $name] != $wanted} {
       incr missing
     }
   }
   report [expr {!$missing && $synchronizers > 0}] "scan coverage" \
-    "[dict size $on_chain] flops on chains, $missing misplaced, $synchronizers synchronizer flops off the chains"
+    "[dict size $on_chain] flops on chains, $missing misplaced, $synchronizers synchronizer and $spares spare flops off the chains"
 }
 
 if {$failures} {

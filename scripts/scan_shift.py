@@ -15,6 +15,7 @@ BENCH = "tests/scan_shift/dmu_scan_tb.v"
 SRAM_MODEL = "sim/fakeram7_256x256.v"
 DATABASE = "build/flow/results/asap7/dmu/base/3_place.odb"
 SCAN_PORTS = 17
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -99,10 +100,13 @@ if missing:
     fail(f"no simulation model for {', '.join(missing)}")
 scan_flops = {name.lstrip("\\") for master, name in instances if master.startswith("SDF")}
 plain_flops = sorted(name.lstrip("\\") for master, name in instances if re.match(r"(DFF|DHL|DLL|ASYNC)", master))
+spare_flops = [name for name in plain_flops if name.startswith(SPARE_PREFIX)]
+plain_flops = [name for name in plain_flops if not name.startswith(SPARE_PREFIX)]
 print(f"netlist: {len(instances)} instances of {len(masters)} cells, {len(scan_flops)} scan flops")
-print(f"flops and latches without scan: {len(plain_flops)}")
+print(f"flops and latches without scan, spares aside: {len(plain_flops)}")
 for name in plain_flops:
     print(f"  {name}")
+print(f"spare flops without scan: {len(spare_flops)}")
 
 # Read the chains
 chains = {}
