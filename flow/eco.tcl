@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file join $::env(DMU_FLOW_DIR) timing_summary.tcl]
+source [file join $::env(DMU_FLOW_DIR) spare_names.tcl]
 
 # Read both corners and the routed database
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -78,6 +79,7 @@ read_parasitics
 # Report the routed database
 note "Routed database, on extracted parasitics"
 dmu_cell_summary $summary
+dmu_spare_summary $summary
 dmu_timing_summary $summary
 
 # Repair by Vt swaps first. A twin of the same footprint needs no new
@@ -132,6 +134,7 @@ if {$::dmu_vt_only} {
   extract $::env(RESULTS_DIR)/eco.spef
   note "After the ECO, on extracted parasitics"
   dmu_cell_summary $summary
+  dmu_spare_summary $summary
   dmu_timing_summary $summary
   foreach corner {slow fast} side {max min} {
     report_checks -scenes $corner -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
@@ -310,6 +313,7 @@ define_process_corner -ext_model_index 0 X
 extract $::env(RESULTS_DIR)/eco.spef
 note "After the ECO, on extracted parasitics"
 dmu_cell_summary $summary
+dmu_spare_summary $summary
 dmu_timing_summary $summary
 foreach corner {slow fast} side {max min} {
   report_checks -scenes $corner -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \

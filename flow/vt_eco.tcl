@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file join $::env(DMU_FLOW_DIR) timing_summary.tcl]
+source [file join $::env(DMU_FLOW_DIR) spare_names.tcl]
 
 set build $::env(DMU_BUILD_DIR)
 set summary [open $build/vt_eco_report.txt w]
@@ -116,6 +117,7 @@ proc electrical_pins {file} {
 
 note "Final database, on the final stage's extracted parasitics, at [minutes] min"
 dmu_cell_summary $summary
+dmu_spare_summary $summary
 set timing_before [timing_report]
 set electrical_before [electrical_report $::env(REPORTS_DIR)/vt_eco_electrical_before.rpt]
 set electrical_pins_before [electrical_pins $::env(REPORTS_DIR)/vt_eco_electrical_before.rpt]
@@ -231,8 +233,8 @@ foreach name [dict keys $failing] {
 note "Failing endpoints at any corner: [dict size $failing], cells in their fan-in or on their nets: [dict size $fenced]"
 
 # Collect the candidates. The clock network (buffers, gates, registers and
-# anything else on a clock net), SRAMs, taps, fillers, decaps, tie cells and
-# cells held by dont_touch keep their masters.
+# anything else on a clock net), SRAMs, taps, fillers, decaps, tie cells,
+# spare cells and cells held by dont_touch keep their masters.
 set moves {}
 set kept {}
 set refused {}
@@ -243,6 +245,10 @@ foreach inst [get_cells *] {
   set name [$master getName]
   if {[$master isBlock]} {
     dict incr kept "SRAM"
+    continue
+  }
+  if {[dmu_is_spare [$db_inst getName]]} {
+    dict incr kept "spare cell"
     continue
   }
   if {![regexp {_ASAP7_75t_(L|SL)$} $name -> flavor]} continue
@@ -543,6 +549,7 @@ note "Cells moved or resized: $moved"
 # Report the ECO result on the same parasitics
 note "After the ECO, on the same extracted parasitics"
 dmu_cell_summary $summary
+dmu_spare_summary $summary
 set timing_after [timing_report]
 set electrical_after [electrical_report $::env(REPORTS_DIR)/vt_eco_electrical_after.rpt]
 note "Slew, capacitance and fanout violators: $electrical_after (before: $electrical_before)"
