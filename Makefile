@@ -49,7 +49,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/names.tcl flow/layout.tcl flow/pins.t
 PLACE_INPUTS := flow/place.mk flow/names.tcl flow/layout.tcl flow/fences.tcl flow/gp_prepare.tcl flow/gp_finish.tcl flow/scan_stitch.tcl \
   flow/spares.tcl flow/spare_names.tcl flow/place_repair.tcl flow/place_finish.tcl
 REPORT_INPUTS := flow/report_place.tcl flow/spare_names.tcl flow/picture.py flow/dmu_func.sdc
-CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing_summary.tcl \
+CTS_INPUTS := flow/config_route.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/cts_slew.tcl flow/timing_summary.tcl \
   flow/layout.tcl flow/names.tcl flow/dmu_flow.sdc flow/dmu_func.sdc
 GROUTE_INPUTS := flow/route.mk flow/groute_prepare.tcl flow/groute_finish.tcl
 ROUTE_INPUTS := flow/route.mk flow/droute.mk
@@ -215,12 +215,16 @@ CLOCK_SLEW_PARASITICS ?= build/signoff/dmu/parasitics
 CLOCK_SLEW_REPORTS ?= $(BUILD)/clock_slew
 clock-slew:
 	mkdir -p $(CLOCK_SLEW_REPORTS)
-	for corner in SS TT FF; do \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$corner \
-	    CLOCK_SLEW_DB=$(abspath $(CLOCK_SLEW_DB)) CLOCK_SLEW_CORNER=$$corner \
-	    CLOCK_SLEW_SPEF=$(abspath $(CLOCK_SLEW_PARASITICS))/$$corner.spef \
-	    CLOCK_SLEW_REPORT=$(abspath $(CLOCK_SLEW_REPORTS))/$$corner.txt; \
-	done
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$${mode}_$$corner \
+	      CLOCK_SLEW_DB=$(abspath $(CLOCK_SLEW_DB)) CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode \
+	      CLOCK_SLEW_SPEF=$(abspath $(CLOCK_SLEW_PARASITICS))/$$corner.spef \
+	      CLOCK_SLEW_REPORT=$(abspath $(CLOCK_SLEW_REPORTS))/$${mode}_$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 early: $(STAMPS)/place
 	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
@@ -275,6 +279,9 @@ signoff: final vt_eco
 	$(MAKE) --no-print-directory check-layout LAYOUT_DB=$(BUILD)/vt_eco.odb VT_RECOVERY=1 || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
 	$(MAKE) --no-print-directory leakage LAYOUT_DB=$(BUILD)/vt_eco.odb LEAKAGE_REPORT=$(BUILD)/leakage_vt_eco_tt.txt || status=1; \
+	$(MAKE) --no-print-directory clock-slew || status=1; \
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DB=$(BUILD)/vt_eco.odb CLOCK_SLEW_PARASITICS=build/signoff/dmu_vt/parasitics \
+	  CLOCK_SLEW_REPORTS=$(BUILD)/clock_slew_vt_eco || status=1; \
 	python3 scripts/four_state.py || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	python3 scripts/scan_shift.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --out build/sims/scan_final || status=1; \

@@ -2,6 +2,7 @@
 
 source [file join $::env(DMU_FLOW_DIR) layout.tcl]
 source [file join $::env(DMU_FLOW_DIR) timing_summary.tcl]
+source [file join $::env(DMU_FLOW_DIR) cts_slew.tcl]
 set block [ord::get_db_block]
 set layout [dmu_layout $block]
 set dbu [dict get $layout dbu]
@@ -410,13 +411,117 @@ puts "[llength $crossing] registers on paths between clk and axi_clk"
 set summary [open $::env(DMU_BUILD_DIR)/cts_report.txt w]
 puts $summary "After the tree builder"
 dmu_clock_summary $summary $crossing
+dmu_clock_slew_summary $summary [list $port_net [[$block findBTerm axi_clk] getNet]]
+
+# Buffer the clk pin, so that both trees start from one edge that the
+# chip's clock driver does not shape. The clock gates' tree root lies about
+# 127 um from the pin, so its branch gets repeaters every 60 um at most.
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[$clk_box xMax] / double($dbu) + 3.0}]
+set root_y [expr {([$clk_box yMin] + [$clk_box yMax]) / 2.0 / $dbu}]
+insert_buffer -net [$port_net getName] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $root_x $root_y] \
+  -buffer_name clkbuf_root_clk -net_name clknet_root_clk
+set port_net [[$block findBTerm clk] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+if {[llength [$port_net getITerms]] != 1 || [[$root getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+  error "the clk pin drives more than its root buffer"
+}
+set gate_root [$block findInst clkbuf_0_clk]
+if {$gate_root eq "NULL"} {
+  error "no root buffer of the clk clock gates' tree"
+}
+set load [$gate_root findITerm A]
+lassign [$load getAvgXY] ok gate_x gate_y
+set gate_x [expr {$gate_x / double($dbu)}]
+set gate_y [expr {$gate_y / double($dbu)}]
+set repeaters [expr {int(ceil((abs($gate_x - $root_x) + abs($gate_y - $root_y)) / 60.0)) - 1}]
+set ::dmu_fixed_buffers [concat [lmap inst $trunk {$inst getName}] [$root getName]]
+puts "Root buffer [$root getName] at ([format %.2f $root_x], [format %.2f $root_y])"
+
+# Insert buffer names get a number appended, so each repeater is found as
+# the new driver of the pin that it was put in front of
+for {set i $repeaters} {$i >= 1} {incr i -1} {
+  set fraction [expr {double($i) / ($repeaters + 1)}]
+  set x [expr {$root_x + $fraction * ($gate_x - $root_x)}]
+  set y [expr {$root_y + $fraction * ($gate_y - $root_y)}]
+  insert_buffer -load_pins [get_pins "[[$load getInst] getName]/A"] -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -location [list $x $y] -buffer_name clkbuf_gates_$i -net_name clknet_gates_$i
+  set repeater [[[$load getNet] getFirstOutput] getInst]
+  lappend ::dmu_fixed_buffers [$repeater getName]
+  set load [$repeater findITerm A]
+  puts [format "Repeater %s at (%.2f, %.2f)" [$repeater getName] $x $y]
+}
+set ::dmu_clock_ports [list [[$block findBTerm clk] getNet] [[$block findBTerm axi_clk] getNet]]
+
+# Place the tree buffers at their loads
+set ::dmu_balance_count 0
+dmu_place_tree_at_centroids $::dmu_clock_ports $::dmu_fixed_buffers 10.0
+detailed_placement
+estimate_parasitics -placement
+
+# Repair clock slew to 55 ps at SS on placement parasitics, 15 ps under the
+# constraints' 70 ps, for the routed wires. Most sizes are set here, ahead
+# of balancing, and the repair runs again once the tree is balanced.
+set ::dmu_slew_target 55.0
+dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers 1
+detailed_placement
+estimate_parasitics -placement
+puts $summary "After the root buffer and buffer placement"
+dmu_clock_summary $summary $crossing
+dmu_clock_slew_summary $summary $::dmu_clock_ports
+
+# Align the clock gates' tree with the register tree at their roots, within
+# 10 ps on the mean of the three corners scaled to SS, by a delay chain in
+# front of the earlier tree's root. The root buffer, the gates' repeaters
+# and the slew repair move the two trees apart by tens of ps, more than the
+# gate pass below can take up one buffer at a time.
+set registers [dmu_arrivals clk]
+set gated {}
+foreach {handle pins} [dmu_gate_groups $registers] {
+  foreach pin $pins {
+    dict set gated $pin 1
+  }
+}
+set free {}
+foreach pin [dict keys $registers] {
+  if {![dict exists $gated $pin]} {
+    lappend free $pin
+  }
+}
+set gated [dict keys $gated]
+set step 0
+set step_delay 0.0
+unset -nocomplain last_gap
+while {1} {
+  set registers [dmu_pin_arrivals clk [concat $gated $free]]
+  set gap [dmu_offset [dmu_mean $registers $gated] [dmu_mean $registers $free]]
+  puts [format "Tree roots: gated registers %.1f ps after the others at SS, after %d buffers" $gap $step]
+  if {abs($gap) < 10 || $step >= 20} break
+  if {[info exists last_gap] && abs($last_gap) > abs($gap) && $step > 1} {
+    set step_delay [expr {abs($last_gap - $gap) / $added}]
+  }
+  set added [expr {$step_delay > 0 ? max(1, int(0.75 * (abs($gap) - 5) / $step_delay)) : 1}]
+  set late_root [expr {$gap > 0 ? "clkbuf_0_clk_regs" : "clkbuf_0_clk"}]
+  for {set i 0} {$i < $added} {incr i} {
+    set load [[ord::get_db_block] findInst $late_root]
+    lassign [$load getLocation] x y
+    insert_buffer -load_pins [get_pins $late_root/A] -buffer_cell BUFx12f_ASAP7_75t_SL \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_align_$step -net_name clknet_align_$step
+    lappend ::dmu_fixed_buffers [[[[$load findITerm A] getNet] getFirstOutput] getInst] getName]
+    incr step
+  }
+  set last_gap $gap
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Split leaf nets whose far registers see a slow clock edge. Sign-off holds
 # the clock slew to 60 ps at TT, and routing raised the worst one from 53 to
 # 96 ps in run 4, so leaves are kept to 40 ps here.
-set ::dmu_balance_count 0
 set ::dmu_advanced {}
-set ::dmu_trunk_names [lmap inst $trunk {$inst getName}]
+set ::dmu_trunk_names $::dmu_fixed_buffers
 dmu_split_slow_leaves typical 40
 estimate_parasitics -placement
 
@@ -441,13 +546,17 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# Delay the leaf nets that arrive over 25 ps before the mean. No leaf is
+# Delay the leaf nets that arrive over 20 ps before the port registers. No leaf is
 # moved up the tree: in a trial that did so, the added load on the upper
 # nets made their other branches late and the spread grew from 68 to 116 ps.
+# The target is the port registers' mean, which sign-off measures from the
+# mean of all registers: on release 1.0's placement with the root buffer the
+# port registers stood 33 ps after that mean once balanced among themselves.
 for {set round 1} {$round <= 2} {incr round} {
   set arrivals [dmu_arrivals clk]
-  set target [dmu_mean $arrivals [dict keys $arrivals]]
-  if {![dmu_balance_groups leaves [dmu_leaf_groups $arrivals] $arrivals $target 25 0]} break
+  set port_arrivals [dmu_arrivals clk [dmu_port_registers]]
+  set target [dmu_mean $port_arrivals [dict keys $port_arrivals]]
+  if {![dmu_balance_groups leaves [dmu_leaf_groups $arrivals] $arrivals $target 20 0]} break
   estimate_parasitics -placement
 }
 
@@ -458,13 +567,16 @@ for {set round 1} {$round <= 2} {incr round} {
 # mean was tried on run 8's placement: the late port registers, behind clock
 # gates, could not be lifted further, and the worst stood 67.2 ps from it at
 # SS, against 37.1 ps with their own mean as the target, which delays the
-# early ones to the late ones' level.
+# early ones to the late ones' level. That mean is taken once, before the
+# pass, because delays raise it: with the root buffer on release 1.0's
+# placement a target taken each round rose from 372 to 388 ps at SS.
 set ::dmu_lift_cell BUFx4f_ASAP7_75t_SL
 set ::dmu_reach 80.0
 set ports [dict keys [dmu_arrivals clk [dmu_port_registers]]]
+set arrivals [dmu_pin_arrivals clk $ports]
+set target [dmu_mean $arrivals [dict keys $arrivals]]
 for {set round 1} {$round <= 3} {incr round} {
   set arrivals [dmu_pin_arrivals clk $ports]
-  set target [dmu_mean $arrivals [dict keys $arrivals]]
   if {![dmu_balance_groups ports [dmu_net_groups $arrivals] $arrivals $target 15]} break
   estimate_parasitics -placement
 }
@@ -565,7 +677,7 @@ set unloaded 0
 while {1} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     set loads 0
     if {$output ne "NULL"} {
@@ -646,9 +758,15 @@ proc dmu_useful_skew {limit step max_registers} {
   puts "Useful skew: $registers registers delayed in [dict size $groups] groups"
   return $registers
 }
+# Repair clock slew again
+dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers 0
+detailed_placement
+estimate_parasitics -placement
+
 # Record both trees
 puts $summary "After balancing"
 dmu_clock_summary $summary $crossing
+dmu_clock_slew_summary $summary $::dmu_clock_ports
 report_clock_skew -setup -scenes slow -digits 1 > $::env(REPORTS_DIR)/cts_skew.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/cts_skew.rpt
 puts $summary "Before repair"
@@ -666,6 +784,8 @@ estimate_parasitics -placement
 # each copy of an upper buffer hung at the end of a long wire.
 if {[dmu_useful_skew 10.0 17.0 200]} {
   detailed_placement
+  dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers 0
+  detailed_placement
   estimate_parasitics -placement
   puts $summary "After useful skew"
   dmu_clock_summary $summary $crossing
@@ -678,4 +798,5 @@ global_connect
 estimate_parasitics -placement
 puts $summary "After repair"
 dmu_timing_summary $summary
+dmu_clock_slew_summary $summary $::dmu_clock_ports
 close $summary

@@ -6,6 +6,14 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Clock-path transition limit, for every clock pin of the trees (buffers,
+# clock gates, SRAM and register clock pins) at every corner. Sign-off holds
+# the registers' clock pins to 60 ps at the typical corner; on release 1.0's
+# final database the registers slewed 57.3 ps at the slow corner against
+# 49.0 ps at the typical one (1.17 times), so 60 ps x 57.3 / 49.0 = 70.2 ps,
+# rounded to 70 ps, is the same edge rate at the slow corner.
+set_max_transition -clock_path 70 [all_clocks]
+
 # Hold scan_en high, because this mode only shifts
 set_case_analysis 1 [get_ports scan_en]
 

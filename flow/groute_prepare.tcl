@@ -5,3 +5,7 @@
 # on M3, while global routing had counted them 25% and 38% used.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
+
+# Route clock nets on M4 to M7, whose resistance is about half that of M2
+# and M3, so that the routed tree keeps the slew that its M5 estimate gave
+set_routing_layers -signal M2-M7 -clock M4-M7

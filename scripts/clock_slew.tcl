@@ -1,17 +1,6 @@
-# Slew at every input pin of the clock trees at one corner: tree buffers and
-# inverters, clock gates, SRAM clock pins and register clock pins
-#
-# This is a report, not a check. The constraints set no slew limit on clock
-# paths (no set_max_transition -clock_path), so no limit applies to the tree
-# cells' inputs beyond the flow's 260 ps and the library's 320 ps. Sign-off
-# judges the registers' clock pins at TT. The report gives the worst pins of
-# each class against 60 ps, so that the tree's own inputs are seen too.
-#
-# Inputs: CLOCK_SLEW_DB (a routed database), CLOCK_SLEW_CORNER (SS, TT or
-# FF), CLOCK_SLEW_SPEF (the extracted parasitics of that corner) and
-# CLOCK_SLEW_REPORT (the report file). One corner is loaded in a session.
+# Clock tree slew check
 
-foreach name {CLOCK_SLEW_DB CLOCK_SLEW_CORNER CLOCK_SLEW_SPEF CLOCK_SLEW_REPORT} {
+foreach name {CLOCK_SLEW_DB CLOCK_SLEW_CORNER CLOCK_SLEW_MODE CLOCK_SLEW_SPEF CLOCK_SLEW_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -41,11 +30,27 @@ set divider [lindex [exec grep -m1 DIVIDER $::env(CLOCK_SLEW_SPEF)] 1]
 sta::set_path_divider $divider
 read_spef $::env(CLOCK_SLEW_SPEF)
 sta::set_path_divider /
-set ::clock_tree_built 1
-read_sdc $::env(DMU_FLOW_DIR)/dmu_func.sdc
-set_propagated_clock [all_clocks]
 
-# Sort the sinks of each clock net by the cell that they belong to
+# Read the mode's constraints and their clock-path limit
+set mode $::env(CLOCK_SLEW_MODE)
+set sdc [file join $::env(DMU_FLOW_DIR) dmu_$mode.sdc]
+if {![file readable $sdc]} {
+  error "mode $mode has no constraints $sdc"
+}
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+set limits [regexp -all -inline -line {^set_max_transition\s+-clock_path\s+(\S+)\s+\[all_clocks\]\s*$} $text]
+if {[llength $limits] != 2 || ![string is double -strict [lindex $limits 1]]} {
+  error "$sdc sets no single set_max_transition -clock_path on all clocks"
+}
+set limit [lindex $limits 1]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+puts "Mode $mode at $corner: clock-path limit $limit ps"
+
+# Sort the clock pins by the cell that they belong to
 proc pin_class {master} {
   if {[$master isBlock]} {
     return sram
@@ -63,19 +68,38 @@ proc pin_class {master} {
   return other
 }
 
+# Walk each clock from its port through buffers, inverters and clock gates,
+# so that a tree net is found whatever its signal type
 set block [ord::get_db_block]
 set rows {}
 set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock [get_name $clock] has no port net"
+    }
+    lappend pending [$bterm getNet]
   }
+}
+if {![llength $pending]} {
+  error "no clock in $sdc"
+}
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
   incr nets
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set class [pin_class $master]
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins $name]
     if {[llength $pin] != 1} {
@@ -85,19 +109,34 @@ foreach net [$block getNets] {
     if {![string is double -strict $slew]} {
       error "no slew at $name: $slew"
     }
-    lappend rows [list [pin_class [$inst getMaster]] $slew $name [[$inst getMaster] getName]]
+    lappend rows [list $class $slew $name [$master getName]]
+    set output ""
+    if {$class eq "tree"} {
+      set output [$inst findITerm Y]
+    } elseif {$class eq "gate"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+    } elseif {$class eq "other"} {
+      error "clock pin $name is on a [$master getName], which the check cannot follow"
+    }
+    if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pending [$output getNet]
+    }
   }
 }
 if {!$nets || ![llength $rows]} {
-  error "no clock net in $::env(CLOCK_SLEW_DB)"
+  error "no clock pin in $::env(CLOCK_SLEW_DB)"
 }
 
 set out [open $::env(CLOCK_SLEW_REPORT) w]
-puts $out "# Clock tree input slew at $corner (ps), from scripts/clock_slew.tcl"
+puts $out "# Clock tree slew in mode $mode at $corner (ps), from scripts/clock_slew.tcl"
+puts $out "# limit $limit ps, set_max_transition -clock_path of $sdc"
 puts $out "# database $::env(CLOCK_SLEW_DB)"
 puts $out "# parasitics $::env(CLOCK_SLEW_SPEF)"
 puts $out "# $nets clock nets, [llength $rows] input pins"
-puts $out [format "%-9s %6s %9s %8s" class pins worst_ps over_60]
+puts $out [format "%-9s %6s %9s %8s" class pins worst_ps over]
+set failed 0
 foreach class {register sram gate tree other} {
   set pins [lsearch -all -inline -index 0 $rows $class]
   if {![llength $pins]} {
@@ -106,12 +145,14 @@ foreach class {register sram gate tree other} {
   set sorted [lsort -real -decreasing -index 1 $pins]
   set over 0
   foreach row $sorted {
-    if {[lindex $row 1] > 60.0} {
+    if {[lindex $row 1] > $limit} {
       incr over
     }
   }
   puts $out [format "%-9s %6d %9.1f %8d" $class [llength $pins] [lindex $sorted 0 1] $over]
+  incr failed $over
 }
+puts $out "# [expr {$failed ? "FAIL: $failed pins over $limit ps" : "PASS: every clock pin within $limit ps"}]"
 puts $out "# Worst 20 pins"
 foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 19] {
   lassign $row class slew name master
@@ -119,3 +160,8 @@ foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 19] {
 }
 close $out
 puts "Wrote $::env(CLOCK_SLEW_REPORT)"
+if {$failed} {
+  puts "Clock slew in mode $mode at $corner: FAIL, $failed pins over $limit ps"
+  exit 1
+}
+puts "Clock slew in mode $mode at $corner: PASS, [llength $rows] pins within $limit ps"
