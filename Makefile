@@ -226,6 +226,19 @@ clock-slew:
 	done; \
 	exit $$status
 
+.PHONY: clock-latency
+CLOCK_LATENCY_DB ?= $(BUILD)/final.odb
+CLOCK_LATENCY_PARASITICS ?= build/signoff/dmu/parasitics
+CLOCK_LATENCY_REPORTS ?= $(BUILD)/clock_latency
+clock-latency:
+	mkdir -p $(CLOCK_LATENCY_REPORTS)
+	for corner in SS TT FF; do \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency_$$corner \
+	    CLOCK_LATENCY_DB=$(abspath $(CLOCK_LATENCY_DB)) CLOCK_LATENCY_CORNER=$$corner \
+	    CLOCK_LATENCY_SPEF=$(abspath $(CLOCK_LATENCY_PARASITICS))/$$corner.spef \
+	    CLOCK_LATENCY_REPORT=$(abspath $(CLOCK_LATENCY_REPORTS))/$$corner.txt; \
+	done
+
 early: $(STAMPS)/place
 	signoff run signoff/dmu.toml --early $(BUILD)/placed.odb
 

@@ -171,6 +171,41 @@ the chip's grid and the block's add, so if the chip holds each rail to 3%
 from its bumps to the cells, its grid may drop at most 1.04% on ``VDD`` and
 1.62% on ``VSS`` up to the block's pins.
 
+Spare cells
+-----------
+
+The base layers hold 48 spare groups for metal-only fixes, 672 RVT cells in
+all (1.38% of the 48,749 synthesized cells). They are placed after global
+placement on four rows, at 1/8, 3/8, 5/8 and 7/8 of the core height, in one
+column in the control strip, two in each lane's logic, one in each table
+strip and one in each half of the sense corridor. Each group contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - 2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1
+     - logic; the library has no 2:1 multiplexer, and OAI21 with
+       A1 = not A, A2 = S and B = NAND2(B, S) gives S ? B : A in one group
+   * - BUFx2, BUFx4
+     - buffers
+   * - 2 DFFHQNx1
+     - registers, clocked by the ``clk`` tree, D tied low, off the scan
+       chains
+   * - TIELOx1, TIEHIx1
+     - the group's constant 0 for every spare input, and a spare constant 1
+
+Spares are named ``spare_REGION_N_ROLE``. To use one, clear its
+dont_touch, take the inputs that you need off the group's TIELO net
+(``spare_REGION_N_low``) and route the new nets on metal only. A fix that
+needs a register takes a spare flop with no clock change, because the
+flops hang on the ``clk`` tree as sinks. They are clocked rather than tied
+off, because OpenSTA counts a register with a tied clock pin as unclocked
+(96 warnings in ``check_setup``), which sign-off's check that the
+constraints are complete does not pass. ``doc/spare_cells.txt`` lists every
+spare with its master and place, written by ``make spare-report``.
+
 North and south pin order
 -------------------------
 

@@ -463,7 +463,7 @@ estimate_parasitics -placement
 # constraints' 70 ps, for the routed wires. Most sizes are set here, ahead
 # of balancing, and the repair runs again once the tree is balanced.
 set ::dmu_slew_target 55.0
-dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers 1
+dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers
 detailed_placement
 estimate_parasitics -placement
 puts $summary "After the root buffer and buffer placement"
@@ -759,7 +759,7 @@ proc dmu_useful_skew {limit step max_registers} {
   return $registers
 }
 # Repair clock slew again
-dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers 0
+dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -784,7 +784,7 @@ estimate_parasitics -placement
 # each copy of an upper buffer hung at the end of a long wire.
 if {[dmu_useful_skew 10.0 17.0 200]} {
   detailed_placement
-  dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers 0
+  dmu_repair_clock_slew $::dmu_clock_ports $::dmu_slew_target $::dmu_fixed_buffers
   detailed_placement
   estimate_parasitics -placement
   puts $summary "After useful skew"

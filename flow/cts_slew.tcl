@@ -204,12 +204,13 @@ proc dmu_repeat_branches {net driver} {
 # driving buffer or clock gate, and split a net of the two lowest levels
 # once its buffer is the largest. An upper net is never split: in a trial
 # on release 1.0's placement, a copy of a level-1 buffer hung 116.8 ps of
-# slew on the root's net. Its branches get repeaters instead, while the
-# tree is not yet balanced. BUFx24 is left out, because its input load raised
+# slew on the root's net. Its branches get repeaters instead. After
+# balancing this still serves: clock gates moved one buffer up hang on
+# nets up to 60 um away, and in a trial one such net slewed 91.8 ps at SS. BUFx24 is left out, because its input load raised
 # the slew of the net above and the wire, not the drive, limits the slew of
 # the long nets that remain. Nets are taken top down, and a net below one repaired in the same
 # round waits for the next round, since its input edge changes.
-proc dmu_repair_clock_slew {port_nets target keep repeat {rounds 8}} {
+proc dmu_repair_clock_slew {port_nets target keep {rounds 8}} {
   set keys(-scenes) slow
   set scenes [sta::parse_scenes_or_all keys]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -236,7 +237,7 @@ proc dmu_repair_clock_slew {port_nets target keep repeat {rounds 8}} {
         incr resized
       } elseif {[string match BUF* $master] && [$inst getName] ni $keep && [dmu_is_low_clock_net $net]} {
         incr split [dmu_split_clock_net $net $driver]
-      } elseif {[string match BUF* $master] && [$inst getName] ni $keep && $repeat} {
+      } elseif {[string match BUF* $master] && [$inst getName] ni $keep} {
         incr repeated [dmu_repeat_branches $net $driver]
       } else {
         incr left
