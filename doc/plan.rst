@@ -442,6 +442,25 @@ M7 on two opposite sides, and run 6's GDS had 82 and 12 markers of those
 two rules at the stacks. With the M7 straps the M6 landings are 288 nm tall
 and the V7 cuts sit 22 nm inside the M7 strap's edges.
 
+Spare cells
+~~~~~~~~~~~
+
+After global placement and the scan stitch, 48 spare groups of 14 RVT cells
+are placed for metal-only fixes: two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, a BUFx2, a BUFx4, two DFFHQNx1, a TIELO and a TIEHI, 672
+cells in all, 1.38% of the 48,749 synthesized cells. The groups stand on
+four rows at 1/8, 3/8, 5/8 and 7/8 of the core height, never at mid-height,
+where the trunk runs, in one column in the control strip, two in each lane's
+logic, one in each table strip and one in each half of the sense corridor.
+Every spare input is on its group's TIELO net, the gates and ties are
+dont_touch, and no repair or ECO changes them. The spare flops are clocked
+by ``clk`` and off the scan chains, because OpenSTA counts a register with
+a tied clock pin as unclocked, which sign-off's check of complete
+constraints does not pass. Cell counts, utilization, the Vt mix and leakage
+are reported with and without spares, and the Vt limits are judged without
+them. ``doc/spare_cells.txt``, written by ``make spare-report`` from the
+placed database, lists each spare with its place.
+
 Clocks, scan and Vt
 -------------------
 
@@ -757,43 +776,85 @@ The last buffer of a delay chain in front of more than twelve registers is
 now a BUFx6f. Run 8's sense exit registers, 20 on a BUFx4f at the end of a
 chain, saw 75.8 ps of clock slew at TT at sign-off, the worst of the run.
 
-The 60 ps clock slew limit applies to the registers' clock pins, where
-release 1.0 reads 49.0 ps at TT. The constraints set no slew limit on clock
-paths, so the tree's own inputs are held only to the flow's 260 ps. On
-release 1.0 (run 10), ``make clock-slew`` reads up to 222.5 ps at TT at the
-inputs of leaf buffers behind level-5 buffers that the legaliser put at the
-SRAM columns' edges, and up to 107.9 ps at the clock gates of the green
-reciprocal tables: 173 tree and 35 gate inputs over 60 ps at TT. Moving
-those buffers back to their loads (change 1 above) removed such slew on
-run 8's placement but moved the port registers away from the mean, so a
-fix has to place the level-5 buffers off the columns' edges before the
-tree's balancing, not after it.
+Clock-path slew
+~~~~~~~~~~~~~~~
 
-On release 1.0 the register tree's trunk is as the table plans it: BUFx12f
-buffers at x = 9.61 um (control strip), 66.64 um (red lane), 126.95 and
-130.19 um along y = 90.99 um, and the root ``clkbuf_0_clk_regs`` at
-(133.16, 90.99) um in the green lane region. The clock gates' tree is built
-on the ``clk`` net itself, so the ``clk`` pin also drives that tree's root
-buffer ``clkbuf_0_clk`` at (136.84, 88.83) um over about 127 um of wire
-with no buffer in between. That input slews 104.1, 78.5 and 67.6 ps at SS,
-TT and FF (``make clock-slew``), and the wire is most of the 20.3 fF that
-the ``clk`` pin presents to the chip (1.4 fF on ``axi_clk``), so the gated
-registers' clock arrival depends on the chip's clock driver more than it
-would behind a buffer at the pin.
+Sign-off's clock slew limit of 60 ps at TT applies to the registers' clock
+pins. Both modes' constraints also limit every clock-path pin (tree buffers,
+clock gates, SRAM and register clock pins) to 70 ps at every corner with
+``set_max_transition -clock_path``, so that sign-off's electrical check
+judges the whole tree. The figure keeps the registers' edge rate at SS: on
+release 1.0's final database the registers slewed 57.3 ps at SS against
+49.0 ps at TT, a ratio of 1.17, and 60 ps x 1.17 = 70.2 ps, rounded to
+70 ps. ``make clock-slew`` reads the slew at every pin reached from the
+clock ports through buffers and clock gates, in both modes at SS, TT and
+FF on the sign-off parasitics, and fails where one pin is over the limit
+that the mode's constraints give. ``make signoff`` runs it on the final and
+the Vt-recovery ECO databases.
 
-A buffer at the pin was tried once on run 10's placement (tree stage on 4
-threads, stopped after balancing; nothing routed). A BUFx12f of the gate
-tree's own, placed beside the trunk's first buffer, took the wire off the
-pin, which then carried two buffer inputs. After the tree builder the mean
-``clk`` arrival at SS was 303.5 ps against run 10's 329.6 ps, but the gate
-tree now came later than the registers behind no gate: the gate pass found
-119 late gate groups against 74 and moved 96 of them up, the leaf pass
-delayed 82 and 78 leaf groups against 32 and 30, and 686 buffers went in to
-balance the tree against 489. After balancing the register spread at SS was
-85.3 ps against 70.1 ps, and the port registers stood 42.6 ps from the mean
-of all registers at SS against 37.0 ps, over sign-off's 42.1 ps before any
-routing, so the trial was stopped. A buffer at the pin needs the passes'
-targets, or the gate tree's root, set again to the tree that it gives.
+Release 1.0 met the register limit (49.0 ps at TT) but read up to 222.5 ps
+at TT at tree buffer inputs and 107.9 ps at clock gates: level-5 buffers
+that the legaliser had put at the SRAM columns' edges drove leaf buffers up
+to 149 um away, and the ``clk`` pin drove the clock gates' tree root over
+127 um of wire. Release 1.1 builds the tree to the limit at SS, in this
+order after the tree builder:
+
+1. A BUFx16f root buffer at the ``clk`` pin drives the register tree's
+   trunk and, through two BUFx12f repeaters on the straight line, the clock
+   gates' tree root 127 um away. The pin then carries one buffer input, so
+   the arrival at the registers no longer depends on the chip's clock
+   driver beyond its own delay into that input. ``axi_clk`` needs no root
+   buffer of its own, because the first buffer of its delay chain stands at
+   its pin.
+2. Each tree buffer that stands more than 10 um from the centroid of its
+   loads moves there, deepest first, and the legaliser then places it. The
+   roots of the gated trees stay beside their gates. Buffers closer to
+   their centroid stay, to keep the tree builder's balance.
+3. Every clock net whose load pins slew over 55 ps at SS on placement
+   parasitics is repaired, top down: its buffer is upsized up to BUFx16f or
+   its clock gate up to ICGx5; then a net of the two lowest levels is split
+   in two with a copy of its buffer, and a higher net gets a BUFx12f
+   repeater halfway along each branch, so that the subtree below keeps its
+   balance. The 15 ps under the limit is for the routed wires.
+4. A delay chain in front of the earlier of the two trees' roots aligns
+   the gated registers with the others within 10 ps at SS.
+5. The three balancing passes follow. The leaf pass now delays leaf nets
+   that arrive more than 20 ps before the port registers' mean, and the
+   port pass balances the port registers within 15 ps of their mean taken
+   once before the pass. This raises the bulk of the registers to the port
+   registers, since sign-off measures these from the mean of all
+   registers.
+6. The slew repair runs again after balancing and after useful skew,
+   because a clock gate moved one buffer up hangs on a net up to 60 um
+   away.
+
+Clock nets are routed on M4 to M7, whose resistance per um is about half
+that of M2 and M3, so that the routed tree keeps the slew that the M5
+estimate gave.
+
+The tree stage was tried on the placement with the spare cells (6 threads,
+through repair at the tree stage; nothing routed). After the tree builder
+the worst tree input slewed 258 ps at SS. With steps 1 to 3 the first
+repair took the clock nets over 55 ps at SS from 27 to none in five rounds,
+with 32 resized cells and 171 repeaters, and step 4 added four buffers in
+front of the register tree's root, where the gated registers came 52.5 ps
+after the others. After balancing the port registers stood 19.6, 14.0 and
+13.4 ps from the mean of all registers at SS, TT and FF, the register spread
+was 63.4 ps at SS, and the registers' clock slew 40.1 ps at TT. The leaf and
+port passes added 1,387 buffers, against 489 in release 1.0, and setup at SS
+after repair was -13.0 ps at two endpoints, hold +5.0 ps at FF. In that
+trial the second repair could upsize only, and a delay chain net of the
+gates' tree slewed 94.1 ps at SS after a gate was moved up onto it, hence
+the repeaters of step 6.
+
+Earlier attempts on the way there, on the same placement: moving every
+tree buffer to its centroid and splitting upper nets left the port
+registers 111.7 ps from the mean; a root buffer whose name the move step
+did not recognize was moved off the pin and left the ``clk`` pin at 91 ps
+of slew at SS; and without step 4 the gate pass found every gate late by
+up to 60 ps and moved 157 of them up, which the pass cannot balance. The
+trial of release 1.0's session with a buffer at the pin for the gates' tree
+alone left the port registers 42.6 ps from the mean at SS.
 
 Every flop except the reset synchronizers' is on a scan chain: 16 chains on
 ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.

@@ -234,9 +234,13 @@ Each of the project's own checks was run once on a bad input and failed:
      - an SS library in place of a TT one, a missing TT library, and a
        truncated database
      - stops with an error and writes no report, exit status 2
-   * - ``scripts/clock_slew.tcl`` (a report)
-     - a parasitics folder with no SPEF file
-     - stops with an error at SS and writes no report, exit status 2
+   * - ``scripts/clock_slew.tcl``
+     - a parasitics folder with no SPEF file (``make clock-slew``)
+     - stops with an error in each mode at SS, TT and FF and writes no
+       report, exit status 2
+   * - ``scripts/clock_slew.tcl``
+     - CLOCK_FAIL_PLACEHOLDER
+     - CLOCK_FAIL_RESULT
    * - ``scripts/four_state.py``
      - ``--reset-cycles 10``
      - ``pix_out_valid`` and ``pix_out_de`` unknown in 31 of 100 cycles, 10
@@ -296,7 +300,12 @@ clean checkout of ``a9b4e9d``, which repeats run 10.
 
 The registers' clock skew at the ports, their clock slew and the clock
 arrivals are measured by sign-off's clocks check, so the project writes no
-script of its own for them. ``make clock-slew`` reports the slew at every
-input pin of the clock trees, the tree cells and clock gates included,
-which sign-off does not judge and the constraints do not limit; it is a
-report with no pass or fail.
+script of its own for them. Both modes' constraints also limit every
+clock-path pin to 70 ps (``set_max_transition -clock_path``), and
+``make clock-slew`` (``scripts/clock_slew.tcl``) measures that limit
+itself: it walks each clock from its port through buffers and clock gates,
+reads the slew at every pin that it reaches (tree buffers, clock gates,
+SRAM and register clock pins) in both modes at SS, TT and FF on sign-off's
+parasitics, and fails where one pin is over the limit that the mode's
+constraints set. ``make signoff`` runs it on the final and the Vt-recovery
+ECO databases.
