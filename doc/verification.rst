@@ -238,9 +238,6 @@ Each of the project's own checks was run once on a bad input and failed:
      - a parasitics folder with no SPEF file (``make clock-slew``)
      - stops with an error in each mode at SS, TT and FF and writes no
        report, exit status 2
-   * - ``scripts/clock_slew.tcl``
-     - CLOCK_FAIL_PLACEHOLDER
-     - CLOCK_FAIL_RESULT
    * - ``scripts/four_state.py``
      - ``--reset-cycles 10``
      - ``pix_out_valid`` and ``pix_out_de`` unknown in 31 of 100 cycles, 10
