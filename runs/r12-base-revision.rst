@@ -1,0 +1,89 @@
+Run 12: release 1.1 base-layer revision
+=======================================
+
+Run 12 is ``make signoff`` (8 threads a stage, 14 for the detailed route) in
+a fresh clone of main with an empty ``build/`` and the lock beside it. It
+started at commit ``a497c09``, where synthesis, the floorplan and placement
+ran, and was stopped in the tree stage when the tree trial beside it showed
+a clock net of 94.1 ps at SS after balancing. The clone was then moved to
+commit ``4774e55``, whose only flow change is the slew repair's repeaters
+after balancing, and ``make signoff`` went on from the tree stage: the
+synthesis, floorplan and placement stages were kept, since their inputs'
+content was unchanged. The RTL, outline, pins and locked limits are those
+of release 1.0.
+
+What changed against release 1.0:
+
+- both modes' constraints limit every clock-path pin to 70 ps
+  (``set_max_transition -clock_path``), and ``make clock-slew`` checks it
+  in both modes at SS, TT and FF on the final and Vt-recovery ECO
+  databases;
+- 48 spare groups (672 RVT cells) after global placement;
+- the tree stage: a root buffer at the ``clk`` pin with two repeaters to
+  the clock gates' tree, displaced tree buffers moved to their loads'
+  centroid, clock-slew repair to 55 ps at SS, the two trees aligned at
+  their roots, the leaf pass aimed at the port registers' mean and the port
+  pass at a fixed target (the DMU specification, "Clock-path slew");
+- clock nets routed on M4 to M7.
+
+Placement
+---------
+
+The place stage put the spare groups in after the scan stitch:
+
+.. code-block:: text
+
+   Spare cells: 672 in 48 groups, 1.29% of 52207 logic cells
+
+``doc/spare_cells.txt`` (``make spare-report`` on this run's placed
+database) lists them; it equals the committed file.
+
+Tree
+----
+
+From ``build/flow/cts_report.txt`` and the stage log, on placement
+parasitics, ``clk``:
+
+.. code-block:: text
+
+   After the tree builder
+   slow    clk     10494 registers, insertion delay mean 326.9 ps, 288.0 to 379.0 ps, spread 90.9 ps
+   slow    clk       879 port registers, ... worst 45.6 ps from their mean, 40.5 ps from the mean of all registers
+   Worst clock slew at a tree cell, slow corner: 258.1 ps at clkbuf_leaf_142_clk_regs/A
+   Root buffer clkbuf_root_clk15328 at (3.20, 86.80)
+   Moved 215 tree buffers to their loads' centroids, 20.3 um each on average
+   Clock slew round 1: 27 nets over 55 ps at SS, 23 buffers upsized, 0 nets split, 0 repeaters, 0 left
+   Clock slew round 5: 0 nets over 55 ps at SS, ...
+   Tree roots: gated registers 52.5 ps after the others at SS, after 0 buffers
+   Tree roots: gated registers -1.1 ps after the others at SS, after 4 buffers
+   1387 buffers added to balance the tree
+   Clock slew round 2: 2 nets over 55 ps at SS, 0 buffers upsized, 0 nets split, 23 repeaters, 0 left
+   Clock slew round 4: 0 nets over 55 ps at SS, ...
+   After repair
+   slow    clk     10494 registers, insertion delay mean 381.2 ps, 350.3 to 418.2 ps, spread 67.9 ps
+   slow    clk       879 port registers, ... worst 36.6 ps from their mean, 32.1 ps from the mean of all registers
+   typical clk       879 port registers, ... worst 25.4 ps from their mean, 26.1 ps from the mean of all registers
+   fast    clk       879 port registers, ... worst 20.7 ps from their mean, 23.3 ps from the mean of all registers
+   Worst clock slew at a tree cell, slow corner: 54.3 ps
+   slow setup WNS    -13.0 ps  TNS      -14.3 ps  2 failing endpoints
+   fast hold  WNS      5.0 ps  TNS        0.0 ps  0 failing endpoints
+
+The stage took 32 min on 8 threads (release 1.0: 18.4 min). The repeaters
+after balancing cost the port registers 12.5 ps at SS against the trial
+without them (19.6 ps), which leaves 10 ps under sign-off's 42.1 ps for
+routing.
+
+Global route
+------------
+
+No overflow (M3 46.5% used, M4 14.9%, M5 27.9%), 770.2 mm. After repair on
+global-route parasitics:
+
+.. code-block:: text
+
+   Cells 59353, cell area 8842 um2, LVT 17142, RVT 35155, SLVT 7056 (11.9% SLVT, limit 25%)
+   slow setup WNS    -38.5 ps  TNS     -251.9 ps  16 failing endpoints
+   slow hold  WNS      9.7 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      5.0 ps  TNS        0.0 ps  0 failing endpoints
+
+Release 1.0 read -44.0 ps here.

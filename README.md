@@ -9,22 +9,25 @@ exactly 48 cycles later. It is built flat in ASAP7 at 1.188 GHz, with about
 
 ![Routed layout of release 1.0, M3 to M7 (run 10, whose picture equals run 9's byte for byte)](runs/r09-routed.png)
 
-The design is **signed off**, and this is **release 1.0**. One
-`make signoff` in a fresh clone of commit `76803d4`, with an empty `build/`,
-rebuilt synthesis, placement, the clock trees, the detailed route, the ECO
-stage, the final database, the Vt-recovery ECO and the hand-off views, and
-gave SIGNOFF PASS for `signoff/dmu.toml` on the final database and for
-`signoff/dmu_vt.toml` on the Vt-recovery ECO's database, with every project
-check passing (run 10, `runs/r10-release.rst`). `signoff run ... --release`
-then gave SIGNOFF PASS for both configurations on that run's databases.
-Run 11 (`runs/r11-main.rst`), `make signoff` in a fresh clone of main at
-`a9b4e9d` with the corrected Liberty model check, repeated run 10's
-figures and passed every check too. The
-release commit differs from `76803d4` only in this README, the
-documentation, the run records and the clock tree slew report
-(`scripts/clock_slew.tcl` and `make clock-slew`, which neither a stage nor
-`make signoff` runs). No stage and no sign-off check reads any of them;
-`runs/signoff.csv`, which the record check reads, is unchanged.
+The design is **signed off as release 1.0** (commit `ce1f0f7`, tag
+`v1.0`). One `make signoff` in a fresh clone of commit `76803d4`, with an
+empty `build/`, rebuilt synthesis, placement, the clock trees, the detailed
+route, the ECO stage, the final database, the Vt-recovery ECO and the
+hand-off views, and gave SIGNOFF PASS for `signoff/dmu.toml` on the final
+database and for `signoff/dmu_vt.toml` on the Vt-recovery ECO's database,
+with every project check passing (run 10, `runs/r10-release.rst`).
+`signoff run ... --release` then gave SIGNOFF PASS for both configurations
+on that run's databases. Run 11 (`runs/r11-main.rst`) repeated it from a
+fresh clone of `a9b4e9d`. Release 1.0 stays buildable from its commit.
+
+Release 1.1 is a base-layer revision with the same RTL, outline, pins and
+locked limits: both modes' constraints limit the slew on every clock path
+to 70 ps, the clock trees are built to that limit, a root buffer at the
+`clk` pin drives both trees, and 48 spare-cell groups stand in the base
+layers for metal-only fixes. **Release 1.1 is not signed off yet.** Its
+first full run (run 12, `runs/r12-base-revision.rst`) was under way at the
+last landing; the section "What is closed and what is open" gives its
+state.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -114,20 +117,22 @@ Open:
   completed a route on run 9 for the first time (2 h 22 min, no violation)
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
-- the clock trees' own inputs exceed 60 ps: sign-off's limit applies to the
-  registers' clock pins (49.0 ps at TT), and the constraints set no limit
-  on clock paths, but `make clock-slew` reads up to 222.5 ps at TT at leaf
-  buffer inputs behind level-5 buffers that stand at the SRAM columns'
-  edges, and up to 107.9 ps at the clock gates of the green reciprocal
-  tables (173 tree and 35 gate inputs over 60 ps at TT, all under the
-  flow's 260 ps; run 10's final database, `runs/r10-release.rst`);
-- the `clk` pin has no buffer of its own: beside the register tree's first
-  trunk buffer it drives the root buffer of the clock gates' tree over
-  about 127 um of wire, 15.6 of the pin's 20.3 fF, and that input slews
-  104.1 ps at SS, so the gated registers' clock arrival depends on the
-  chip's clock driver (run 10; DMU integration notes, "Clocks"). A buffer
-  at the pin, tried once at the tree stage, left the port registers 42.6 ps
-  from the mean at SS (DMU specification, "Clocks, scan and Vt").
+- release 1.1 is not signed off: run 12 (`make signoff` at commit
+  `4774e55`, `runs/r12-base-revision.rst`) had passed the tree stage and
+  global routing with no overflow and was in detailed routing at the last
+  landing. Its sign-off, the clock-path slew check, the hand-off views and
+  the Vt and leakage figures with and without spares are not yet taken, and
+  one clean run from the release commit is still to be made;
+- in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
+  at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
+  edges, and 107.9 ps at the clock gates of the green reciprocal tables,
+  run 10), and the `clk` pin has no buffer of its own, so the gated
+  registers' arrival depends on the chip's clock driver. Release 1.1 is
+  the fix (DMU specification, "Clock-path slew");
+- the spare flops are clocked by the `clk` tree, not tied off: OpenSTA
+  counts a register whose clock pin is tied as unclocked (96 warnings in
+  `check_setup` on the placed database), which sign-off's check of complete
+  constraints does not pass.
 
 ## Building and testing
 
@@ -160,7 +165,9 @@ Other targets:
 | `make vt_eco` | the Vt-recovery ECO on the final database, `build/flow/vt_eco.odb` and its GDS |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` (`HANDOFF_DB=` for another database) and their checks |
 | `make signoff` | the whole design to GDS and the Vt-recovery ECO, then `signoff run` of both configurations, the hand-off checks and the project's own checks; 4 h 34 min from a clean checkout on this 15-core machine, 2 h 6 min of it the detailed route (run 10) |
-| `make clock-slew` | a report of the slew at every clock tree input pin of `build/flow/final.odb` at SS, TT and FF, on the parasitics of its last sign-off run, in `build/flow/clock_slew/` |
+| `make clock-slew` | the clock-path slew check: every clock pin of `build/flow/final.odb` in both modes at SS, TT and FF against the constraints' limit, on the parasitics of its last sign-off run, reports in `build/flow/clock_slew/` |
+| `make clock-latency` | the register clock arrival of the same database at SS, TT and FF with the constraints' BUFx4 and with a BUFx24 on the clock pins |
+| `make spare-report` | `doc/spare_cells.txt`, the spare groups of the placed database |
 | `make formal` | the proof that the write data register holds each beat until the macros take it (SymbiYosys) |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make check-layout` | the Vt mix and outline of `build/flow/final.odb` (`LAYOUT_DB=` for another) |
