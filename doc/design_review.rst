@@ -125,3 +125,45 @@ These cases came from a second reading of the plan and the requirements.
      - CTRL acts on a pixel only at the edge that handles it, ``n+1``, for writes and for a core reset alike. The bypass bit and the term travel with the pixel to the code assembly stage at ``n+30``, and the registers that carry the term have no reset. A CTRL write in mid-line is refused, because the window is closed. The RTL already did this. The model left the pixel handled at the reset edge open and now handles it with the state before that edge.
      - bench runs enable_change and resets (every pixel compared, the one at the reset edge included)
      - passes
+
+Review of release 1.0
+---------------------
+
+These cases came from a reading of release 1.0's records, pictures,
+constraints and flow scripts for what a chip team would refuse at hand-off
+or could not change later without new base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - high
+     - The constraints set no slew limit on clock paths, so sign-off judged only the registers' clock pins. Tree buffer inputs slewed up to 222.5 ps at TT behind level-5 buffers at the SRAM columns' edges, and clock gates up to 107.9 ps.
+     - Both modes limit every clock-path pin to 70 ps. Displaced tree buffers move to their loads, and clock nets over 55 ps at SS are repaired at the tree stage; clock nets route on M4 to M7.
+     - sign-off's electrical check and ``make clock-slew`` on the final and Vt-recovery ECO databases (run 12)
+     - open until run 12 ends
+   * - R3-2
+     - high
+     - The ``clk`` pin drove the register trunk and, over 127 um of wire, the clock gates' tree root, so the gated registers' arrival depended on the chip's clock driver.
+     - A root buffer at the ``clk`` pin drives both trees, with two repeaters to the gates' tree root, and the trees are aligned at their roots before balancing.
+     - sign-off's clocks check (port registers within 42.1 ps at SS, TT and FF) and ``make clock-latency`` (run 12)
+     - open until run 12 ends
+   * - R3-3
+     - high
+     - The layout held no spare cells, so a functional fix after tape-out needed new base layers.
+     - 48 spare groups of 14 RVT cells, tied, dont_touch and off the scan chains, on a grid through every region.
+     - ``doc/spare_cells.txt``; sign-off's LVS and DRC with the spares in (run 12)
+     - open until run 12 ends
+   * - R3-4
+     - medium
+     - Setup +3.4 ps at SS and hold +1.0 ps at FF leave little room, and a revision of the tree can move them either way.
+     - The revision closes with no negative slack in any mode or corner.
+     - sign-off's slack check (run 12)
+     - open until run 12 ends
