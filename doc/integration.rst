@@ -69,6 +69,17 @@ arrival depends more on your clock driver than ``axi_clk``'s does.
 At SS the earliest ``clk`` arrival is at the word register of the red
 store, beside its SRAMs.
 
+Release 1.1 changes the ``clk`` pin's load. A BUFx16f root buffer stands
+at the pin and drives both the register tree's trunk and, through two
+repeaters, the clock gates' tree, so the pin presents one buffer input
+(about 2.3 fF and a few um of wire) and the register arrival moves with
+your clock driver only by that driver's own delay into this load.
+``axi_clk`` already has its delay chain's first buffer at its pin.
+``make clock-latency`` reads the mean register arrival with the
+constraints' BUFx4 and with a BUFx24 on the clock pins. Release 1.1's
+arrivals, its views and its figures follow once its run has signed off;
+until then the figures above, of release 1.0, stand.
+
 Resets
 ------
 
