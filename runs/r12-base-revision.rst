@@ -87,3 +87,13 @@ global-route parasitics:
    fast hold  WNS      5.0 ps  TNS        0.0 ps  0 failing endpoints
 
 Release 1.0 read -44.0 ps here.
+
+Detailed route
+--------------
+
+The router (14 threads) began at 17:45 and left 17,155 violations after its
+first iteration and 1,721 after its second (release 1.0: 16,139 and
+1,692). It was in its third iteration, at 1,259 violations, when this
+record was last written. The ECO stage, the final database, the Vt-recovery
+ECO, both sign-off runs, the clock-path slew check and the project's other
+checks had not run yet, so nothing after global routing is recorded here.

@@ -119,8 +119,9 @@ Open:
   use it;
 - release 1.1 is not signed off: run 12 (`make signoff` at commit
   `4774e55`, `runs/r12-base-revision.rst`) had passed the tree stage and
-  global routing with no overflow and was in detailed routing at the last
-  landing. Its sign-off, the clock-path slew check, the hand-off views and
+  global routing with no overflow and was in its third detailed-route
+  iteration (17,155 and then 1,721 violations, as in release 1.0) at the
+  last landing. Its sign-off, the clock-path slew check, the hand-off views and
   the Vt and leakage figures with and without spares are not yet taken, and
   one clean run from the release commit is still to be made;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
