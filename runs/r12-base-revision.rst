@@ -91,9 +91,43 @@ Release 1.0 read -44.0 ps here.
 Detailed route
 --------------
 
-The router (14 threads) began at 17:45 and left 17,155 violations after its
-first iteration and 1,721 after its second (release 1.0: 16,139 and
-1,692). It was in its third iteration, at 1,259 violations, when this
-record was last written. The ECO stage, the final database, the Vt-recovery
-ECO, both sign-off runs, the clock-path slew check and the project's other
-checks had not run yet, so nothing after global routing is recorded here.
+The router (14 threads) ran unbounded from 17:45 to 21:24 (3 h 40 min,
+peak 32.6 GB) and ended with no violation: 17,155, 1,721, 870, 20, 3, 3
+and 0 after its iterations (release 1.0: 16,139, 1,692, 848, 12, 5, 1, 1,
+0, in 2 h 6 min on an otherwise idle machine; here the tree trial and
+other runs shared the machine during the first iteration).
+
+ECO stage
+---------
+
+On the routed database's extraction (``build/flow/eco_report.txt``):
+
+.. code-block:: text
+
+   Cells 59353, cell area 8842 um2, LVT 17142, RVT 35155, SLVT 7056 (11.9% SLVT, limit 25%)
+   Spare cells 672: 59353 cells with spares, 58681 without spares
+   slow setup WNS    -10.7 ps  TNS      -25.6 ps  7 failing endpoints
+   slow hold  WNS    -18.0 ps  TNS      -19.1 ps  2 failing endpoints
+   fast hold  WNS    -12.2 ps  TNS      -56.7 ps  16 failing endpoints
+   After the Vt swaps
+   slow setup WNS      3.2 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     -1.6 ps  TNS       -1.6 ps  1 failing endpoints
+   fast hold  WNS     -5.5 ps  TNS       -5.5 ps  1 failing endpoints
+   Worst setup 3.19 ps, worst hold -5.51 ps, 20 slew or load misses
+   Repair: 149 cells added, 0 resized, 0 removed, after 4.7 min
+   After repair, before routing
+   slow setup WNS      5.3 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS      7.7 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      5.0 ps  TNS        0.0 ps  0 failing endpoints
+   Nets changed: 301, of which 152 still had wiring, now dropped
+
+The Vt swaps alone, which closed release 1.0, left two hold endpoints and
+20 slew or load misses here, so the stage took its rerouting path: 149
+added cells (145 of them HB4xp67 hold buffers) and a second detailed route
+of the changed nets. That path took 2 h 22 min on run 9. It was running
+when this record was last written, and the final database, the
+Vt-recovery ECO, both sign-off runs, the clock-path slew check and the
+project's other checks had not run yet. Release 1.0 had no hold miss on
+its routed database (setup -19.4 ps, hold -5.1 ps at FF before the swaps,
+closed by the swaps), so the longer tree and the hold buffers of this
+revision cost the ECO stage its short path.

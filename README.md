@@ -118,12 +118,15 @@ Open:
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
 - release 1.1 is not signed off: run 12 (`make signoff` at commit
-  `4774e55`, `runs/r12-base-revision.rst`) had passed the tree stage and
-  global routing with no overflow and was in its third detailed-route
-  iteration (17,155 and then 1,721 violations, as in release 1.0) at the
-  last landing. Its sign-off, the clock-path slew check, the hand-off views and
-  the Vt and leakage figures with and without spares are not yet taken, and
-  one clean run from the release commit is still to be made;
+  `4774e55`, `runs/r12-base-revision.rst`) passed the tree stage, global
+  routing with no overflow, and a detailed route that ended with no
+  violation (3 h 40 min). On the routed extraction the ECO stage's Vt swaps
+  left hold -5.5 ps at FF at one endpoint and 20 slew or load misses, so it
+  took its rerouting path (149 added cells, setup +5.3 ps and hold +5.0 ps
+  at FF before the second route), which was running at the last landing.
+  Its sign-off, the clock-path slew check, the hand-off views and the Vt
+  and leakage figures with and without spares are not yet taken, and one
+  clean run from the release commit is still to be made;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
   at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
   edges, and 107.9 ps at the clock gates of the green reciprocal tables,
