@@ -121,7 +121,7 @@ Open:
   `4774e55`, `runs/r12-base-revision.rst`) passed the tree stage, global
   routing with no overflow, and a detailed route that ended with no
   violation (3 h 40 min). On the routed extraction the ECO stage's Vt swaps
-  left hold -5.5 ps at FF at one endpoint and 20 slew or load misses, so it
+  left hold -5.5 ps at FF and -1.6 ps at SS and 20 slew or load misses, so it
   took its rerouting path (149 added cells, setup +5.3 ps and hold +5.0 ps
   at FF before the second route), which was running at the last landing.
   Its sign-off, the clock-path slew check, the hand-off views and the Vt
