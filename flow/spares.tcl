@@ -5,12 +5,11 @@ source [file join [file dirname [info script]] spare_names.tcl]
 
 # Create one group around a point, its members in two abutting rows with a
 # site between cells, and return its cell count. Every input is tied low,
-# except the flops' clock pins, which go on the clock net. The gates, ties
-# and the low net are dont_touch. The flops are not, because the tree
-# builder must move their clock pins onto its leaf nets (ODB-0370 on a
-# dont_touch flop). The supply pins are joined here, because
-# global_connect passes over dont_touch cells.
-proc dmu_spare_group {block name x y clock_net} {
+# the flops' clock pins too, so that the flops stay off the clock trees and
+# the tree builder never sees them. Every member and the low net are
+# dont_touch. The supply pins are joined here, because global_connect
+# passes over dont_touch cells.
+proc dmu_spare_group {block name x y} {
   set db [ord::get_db]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
@@ -50,18 +49,12 @@ proc dmu_spare_group {block name x y clock_net} {
           continue
         }
         if {[$mterm getIoType] ne "INPUT"} continue
-        if {$type eq "CLOCK"} {
-          [$inst findITerm [$mterm getName]] connect $clock_net
-        } else {
-          [$inst findITerm [$mterm getName]] connect $low
-        }
+        [$inst findITerm [$mterm getName]] connect $low
       }
       if {$role eq "tie_low"} {
         [$inst findITerm L] connect $low
       }
-      if {![string match flop_* $role]} {
-        $inst setDoNotTouch 1
-      }
+      $inst setDoNotTouch 1
       set cell_x [expr {$cell_x + [$master getWidth] + $site_width}]
       incr count
     }
@@ -136,7 +129,6 @@ if {$spares} {
 # count would put a group at mid-height, where the clock tree stage places
 # the clk trunk buffers.
 set rows_per_column 4
-set clock_net [[$block findBTerm clk] getNet]
 set groups 0
 set cells 0
 foreach region $regions {
@@ -150,7 +142,7 @@ foreach region $regions {
       set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
       incr index
       set name spare_${region_name}_$index
-      incr cells [dmu_spare_group $block $name $x $y $clock_net]
+      incr cells [dmu_spare_group $block $name $x $y]
       incr groups
       puts [format "Spare group %-24s at (%.2f, %.2f) um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }

@@ -32,7 +32,7 @@ if {![dict size $groups]} {
 puts "Checking [dict size $groups] spare groups"
 
 # Return the problems of one spare cell: its master, dont_touch, its supply
-# pins, its inputs on the group's low net or its clock on a clock net, and
+# pins, its inputs (the flops' clock pins too) on the group's low net, and
 # open outputs
 proc spare_problems {group role inst master_name} {
   set problems {}
@@ -40,8 +40,7 @@ proc spare_problems {group role inst master_name} {
   if {$master ne $master_name} {
     lappend problems "[$inst getName] is $master, not $master_name"
   }
-  set flop [string match flop_* $role]
-  if {!$flop && ![$inst isDoNotTouch]} {
+  if {![$inst isDoNotTouch]} {
     lappend problems "[$inst getName] is not dont_touch"
   }
   if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
@@ -54,10 +53,6 @@ proc spare_problems {group role inst master_name} {
     if {[$mterm getSigType] in {POWER GROUND}} {
       if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
         lappend problems "$pin is off its supply net"
-      }
-    } elseif {[$mterm getSigType] eq "CLOCK"} {
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        lappend problems "$pin is on no clock net"
       }
     } elseif {[$mterm getIoType] eq "INPUT" || $role eq "tie_low"} {
       if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
@@ -136,7 +131,7 @@ foreach {role master} $::dmu_spare_members {
   dict incr mix $master
 }
 lappend lines "Group mix: [join [lmap {master count} $mix {format "%d %s" $count $master}] {, }]"
-lappend lines "Inputs on the group's TIELO net (spare_REGION_N_low), flop clocks on the clk tree, outputs open"
+lappend lines "Inputs on the group's TIELO net (spare_REGION_N_low), flop clock pins too, outputs open"
 set region_x {}
 set region_count {}
 dict for {group members} $groups {
