@@ -202,19 +202,19 @@ strip and one in each half of the sense corridor. Each group contains:
    * - BUFx2, BUFx4
      - buffers
    * - 2 DFFHQNx1
-     - registers, clocked by the ``clk`` tree, D tied low, off the scan
-       chains
+     - registers, clock pin and D tied low, off the clock trees and the
+       scan chains
    * - TIELOx1, TIEHIx1
      - the group's constant 0 for every spare input, and a spare constant 1
 
 Spares are named ``spare_REGION_N_ROLE``. To use one, clear its
 dont_touch, take the inputs that you need off the group's TIELO net
 (``spare_REGION_N_low``) and route the new nets on metal only. A fix that
-needs a register takes a spare flop with no clock change, because the
-flops hang on the ``clk`` tree as sinks. They are clocked rather than tied
-off, because OpenSTA counts a register with a tied clock pin as unclocked
-(96 warnings in ``check_setup``), which sign-off's check that the
-constraints are complete does not pass. ``doc/spare_cells.txt`` lists every
+needs a register takes a spare flop off the TIELO net at its clock pin too
+and joins that pin to the output of a nearby leaf buffer of the register's
+clock tree; the added load and the flop's arrival are then timed again, as
+for any metal ECO. Before such a fix, OpenSTA lists the spare flops' 96
+clock pins as unclocked in ``check_setup``. ``doc/spare_cells.txt`` lists every
 spare with its master and place, written by ``make spare-report``.
 
 North and south pin order

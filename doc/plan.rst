@@ -452,11 +452,14 @@ cells in all, 1.38% of the 48,749 synthesized cells. The groups stand on
 four rows at 1/8, 3/8, 5/8 and 7/8 of the core height, never at mid-height,
 where the trunk runs, in one column in the control strip, two in each lane's
 logic, one in each table strip and one in each half of the sense corridor.
-Every spare input is on its group's TIELO net, the gates and ties are
-dont_touch, and no repair or ECO changes them. The spare flops are clocked
-by ``clk`` and off the scan chains, because OpenSTA counts a register with
-a tied clock pin as unclocked, which sign-off's check of complete
-constraints does not pass. Cell counts, utilization, the Vt mix and leakage
+Every spare input is on its group's TIELO net, the flops' clock pins too,
+every spare is dont_touch, and no repair or ECO changes them. The spare
+flops are off the clock trees and the scan chains. OpenSTA lists their 96
+clock pins as unclocked in ``check_setup``; the flow's constraint check
+passes those lines only when every unclocked pin is a spare flop's clock
+pin, and sign-off's early run on run 12's placed database with the spare
+clocks tied passed its check of complete constraints. Run 12 itself was
+built with the spare flops clocked by ``clk``. Cell counts, utilization, the Vt mix and leakage
 are reported with and without spares, and the Vt limits are judged without
 them. ``doc/spare_cells.txt``, written by ``make spare-report`` from the
 placed database, lists each spare with its place.

@@ -238,6 +238,11 @@ Each of the project's own checks was run once on a bad input and failed:
      - a parasitics folder with no SPEF file (``make clock-slew``)
      - stops with an error in each mode at SS, TT and FF and writes no
        report, exit status 2
+   * - ``flow/check_sdc.tcl`` (``check_setup``)
+     - a copy of run 12's placed database with the 96 spare flop clock pins
+       tied low and one scan flop's clock pin moved onto a new, undriven net
+     - fails "check_setup" at that flop's clock pin; the copy with the spare
+       clocks tied alone passes, exit status 2 and 0
    * - ``scripts/four_state.py``
      - ``--reset-cycles 10``
      - ``pix_out_valid`` and ``pix_out_de`` unknown in 31 of 100 cycles, 10

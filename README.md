@@ -133,10 +133,13 @@ Open:
   run 10), and the `clk` pin has no buffer of its own, so the gated
   registers' arrival depends on the chip's clock driver. Release 1.1 is
   the fix (DMU specification, "Clock-path slew");
-- the spare flops are clocked by the `clk` tree, not tied off: OpenSTA
-  counts a register whose clock pin is tied as unclocked (96 warnings in
-  `check_setup` on the placed database), which sign-off's check of complete
-  constraints does not pass.
+- run 12 was built with the spare flops clocked by the `clk` tree. Main
+  now ties their clock pins to the group's TIELO net, off the trees, as
+  the spare-cell plan asks: sign-off's early run passed its check of
+  complete constraints on run 12's placed database with the spare clocks
+  tied, and the flow's constraint check passes `check_setup`'s 96 unclocked
+  pins only when all are spare flop clock pins. Run 13, a fresh clone of
+  that commit, is the run of this change; its sign-off is not yet taken.
 
 ## Building and testing
 
