@@ -124,10 +124,38 @@ On the routed database's extraction (``build/flow/eco_report.txt``):
 The Vt swaps alone, which closed release 1.0, left two hold endpoints and
 20 slew or load misses here, so the stage took its rerouting path: 149
 added cells (145 of them HB4xp67 hold buffers) and a second detailed route
-of the changed nets. That path took 2 h 22 min on run 9. It was running
-when this record was last written, and the final database, the
-Vt-recovery ECO, both sign-off runs, the clock-path slew check and the
-project's other checks had not run yet. Release 1.0 had no hold miss on
-its routed database (setup -19.4 ps, hold -5.1 ps at FF before the swaps,
-closed by the swaps), so the longer tree and the hold buffers of this
-revision cost the ECO stage its short path.
+of the changed nets. Release 1.0 had no hold miss on its routed database
+(setup -19.4 ps, hold -5.1 ps at FF before the swaps, closed by the swaps),
+so the longer tree and the hold buffers of this revision cost the ECO
+stage its short path.
+
+A timing run on the routed database and its extraction (both corners,
+flow constraints, not committed) named the hold misses before the swaps.
+All but one end at a scan input:
+
+.. code-block:: text
+
+   slow  -17.99 u_axi_slave.r_data[18]$_SDFFE_PN0P_/SI   (from scan_in[16])
+   slow   -1.14 u_config.u_tables_red.g_recip[8].u_recip.data_out[21]$_DFF_P_/D
+   fast  -12.23 u_axi_slave.r_data[18]$_SDFFE_PN0P_/SI
+   fast   -9.19 u_red.u_store.u_bank1.u_macro/wd_in[42]
+   fast   -6.41 u_config.u_tables_blue.g_recip[2].u_recip.data_out[16]$_DFF_P_/SI
+   ... 12 more scan inputs at FF between -5.2 and -0.2 ps
+
+The worst is the ``scan_in[16]`` input, whose delay the flow constraints
+count from a register's clock pin: launch and capture run through the 24
+buffers of the ``axi_clk`` delay chain on different derates with no common
+path credit (344.4 ps against 393.9 ps at the chain's end), so the tree's
+length costs hold there directly.
+
+The stage was restarted in this session with the same inputs and took the
+same path. Its router ran 2,388 and 1,987 violations after its first two
+iterations (85 and 77 min on 9 threads, peak 30.7 GB) and stopped 13 min
+into its third with DRT-1231, no access point at
+``u_green.u_store.u_word.data_out[39]$_DFF_P_/SI``. The stage dropped that
+net's wiring and routed again from the start, as it is written to; that
+second route stood at 70% of its first iteration with 3,466 violations
+after 44 min when the stage was stopped, after 3 h 45 min in all, to free
+the machine for run 13's detailed route, since both routers need about 31
+GB. Run 12 therefore has no ECO database, final database, Vt-recovery ECO,
+sign-off, clock-path slew check or hand-off views.

@@ -63,3 +63,13 @@ used), 776.1 mm, 12.4 min. After repair on global-route parasitics
 
 Run 12 read -38.5 ps and +5.0 ps at FF here. The detailed route waits
 for run 12's ECO stage, whose router needs about 32 GB, as this one does.
+
+Detailed route
+--------------
+
+The router (14 threads) began at 02:18, once run 12's ECO stage had been
+stopped, with a CI run beside it at the lowest priority until 03:33. Its
+first iteration ended with 16,825 violations after 43 min (peak 27.3 GB;
+run 12: 17,155 after 49 min on a shared machine), and its second stood at
+40% with 12,168 after 29 min (run 12: 40 min). This record was last
+written with the router in its second iteration; nothing after it has run.

@@ -24,10 +24,12 @@ Release 1.1 is a base-layer revision with the same RTL, outline, pins and
 locked limits: both modes' constraints limit the slew on every clock path
 to 70 ps, the clock trees are built to that limit, a root buffer at the
 `clk` pin drives both trees, and 48 spare-cell groups stand in the base
-layers for metal-only fixes. **Release 1.1 is not signed off yet.** Its
-first full run (run 12, `runs/r12-base-revision.rst`) was under way at the
-last landing; the section "What is closed and what is open" gives its
-state.
+layers for metal-only fixes, their flops' clock pins tied off the trees.
+**Release 1.1 is not signed off.** Run 12 (`runs/r12-base-revision.rst`)
+routed the revision with no violation but was stopped in its ECO stage,
+and run 13 (`runs/r13-tied-spares.rst`), the current flow, was in its
+detailed route at this landing; the section "What is closed and what is
+open" gives their state.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -117,29 +119,50 @@ Open:
   completed a route on run 9 for the first time (2 h 22 min, no violation)
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
-- release 1.1 is not signed off: run 12 (`make signoff` at commit
-  `4774e55`, `runs/r12-base-revision.rst`) passed the tree stage, global
-  routing with no overflow, and a detailed route that ended with no
-  violation (3 h 40 min). On the routed extraction the ECO stage's Vt swaps
-  left hold -5.5 ps at FF and -1.6 ps at SS and 20 slew or load misses, so it
-  took its rerouting path (149 added cells, setup +5.3 ps and hold +5.0 ps
-  at FF before the second route), which was running at the last landing.
-  Its sign-off, the clock-path slew check, the hand-off views and the Vt
-  and leakage figures with and without spares are not yet taken, and one
-  clean run from the release commit is still to be made;
+- release 1.1 is not signed off. Run 12 (`make signoff` at commit
+  `4774e55`, spare flops still on the `clk` tree,
+  `runs/r12-base-revision.rst`) passed the tree stage (port registers 32.1
+  ps from the mean at SS), global routing with no overflow, and a detailed
+  route that ended with no violation (3 h 40 min). On the routed extraction
+  the ECO stage's Vt swaps left hold -5.5 ps at FF and -1.6 ps at SS, all
+  but one miss at a scan input, so the stage took its rerouting path (149
+  added cells). Its router stopped with DRT-1231 after 2 h 50 min and began
+  again from the start, and the stage was stopped after 3 h 45 min in all,
+  to free the machine for run 13; run 12 has no sign-off. Run 13 (fresh
+  clone of `6d77a38`, spare flop clocks tied low,
+  `runs/r13-tied-spares.rst`) passed the tree stage (port registers 34.4,
+  27.2 and 23.5 ps from the mean at SS, TT and FF; clock pins at most 55.0
+  ps at SS on placement parasitics) and global routing with no overflow
+  (setup -20.9 ps, hold +1.3 ps at FF, 59,927 cells). Its detailed route
+  began at 02:18 and stood in its second iteration (16,825 violations after
+  the first, in 43 min) at this landing.
+  Its sign-off, the clock-path slew check, the clock-latency figures, the
+  hand-off views, the Vt and leakage figures with and without spares, and
+  the clean run of a release commit with `runs/signoff.csv` recorded anew
+  are all still to be made;
+- the ECO stage's rerouting path is slow on this revision: each detailed
+  route of it iterates over the whole block (85 and 77 min for run 12's
+  first two iterations), and a DRT-1231 stop restarts it. Run 12's main
+  detailed route also took 3 h 40 min against 126 and 153 min in release 1.0's runs 10 and 11
+  at the same violation counts; whether the clock nets' M4 to M7 layer range
+  or the shared machine caused that is not yet known. Run 13's route, with
+  only a low-priority CI run beside it, ran at the same pace (first
+  iteration 43 min against run 12's 49, its second 40% done after 29 min
+  against 40), so the machine does not explain it; the layer range is
+  untested;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
   at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
   edges, and 107.9 ps at the clock gates of the green reciprocal tables,
   run 10), and the `clk` pin has no buffer of its own, so the gated
   registers' arrival depends on the chip's clock driver. Release 1.1 is
   the fix (DMU specification, "Clock-path slew");
-- run 12 was built with the spare flops clocked by the `clk` tree. Main
-  now ties their clock pins to the group's TIELO net, off the trees, as
-  the spare-cell plan asks: sign-off's early run passed its check of
-  complete constraints on run 12's placed database with the spare clocks
-  tied, and the flow's constraint check passes `check_setup`'s 96 unclocked
-  pins only when all are spare flop clock pins. Run 13, a fresh clone of
-  that commit, is the run of this change; its sign-off is not yet taken.
+- the spare flops' clock pins are tied low, off the trees (main since
+  commit `cfc508b`; run 12 still had them on the `clk` tree). OpenSTA lists
+  the 96 pins as unclocked; the flow's constraint check passes those lines
+  only when every unclocked pin is a spare flop clock pin, and sign-off's
+  early run on run 12's placed database with the spare clocks tied passed
+  its check of complete constraints. Whether sign-off's whole run agrees is
+  known only once run 13's sign-off is taken.
 
 ## Building and testing
 
@@ -153,7 +176,12 @@ Run the tests as CI does:
 
 This runs the model's self-test, the function checks of `signoff`
 (lock, design, bench, coverage, mutants), the flow through placement with its
-checks, the floorplan check and the early sign-off. A run in a fresh clone
+checks, the floorplan check and the early sign-off. The function checks
+run on 6 jobs beside synthesis and placement (8 threads), since they share
+no file. A fresh clone of commit `878e75a` passed all five steps with an
+empty `HOME` at the lowest priority beside a 14-thread detailed route,
+where placement took 45 min and the function checks 11.5 min beside it;
+its time on an idle machine is not measured here. Earlier, a run in a fresh clone
 of the release commit `ce1f0f7` with an empty `HOME` took 21 min 17 s on
 this 15-core machine when it was otherwise idle, and about 18 minutes for
 commit `3a2145a`. Fresh clones of commits `8f586e8`, `d695f99`,
