@@ -148,7 +148,7 @@ buffers of the ``axi_clk`` delay chain on different derates with no common
 path credit (344.4 ps against 393.9 ps at the chain's end), so the tree's
 length costs hold there directly.
 
-The stage was restarted in this session with the same inputs and took the
+The stage was run again later with the same inputs and took the
 same path. Its router ran 2,388 and 1,987 violations after its first two
 iterations (85 and 77 min on 9 threads, peak 30.7 GB) and stopped 13 min
 into its third with DRT-1231, no access point at
