@@ -238,6 +238,13 @@ Each of the project's own checks was run once on a bad input and failed:
      - a parasitics folder with no SPEF file (``make clock-slew``)
      - stops with an error in each mode at SS, TT and FF and writes no
        report, exit status 2
+   * - ``scripts/clock_slew.tcl``
+     - run 12's routed database and its extraction (the ECO stage's
+       ``eco_routed.spef``, for all three corners) with a copy of the flow
+       whose two mode constraints limit clock paths to 40 ps
+       (``make clock-slew``)
+     - fails in both modes at SS, TT and FF: 691, 123 and 84 pins over
+       40 ps, exit status 2
    * - ``flow/check_sdc.tcl`` (``check_setup``)
      - a copy of run 12's placed database with the 96 spare flop clock pins
        tied low and one scan flop's clock pin moved onto a new, undriven net

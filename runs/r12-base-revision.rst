@@ -159,3 +159,23 @@ after 44 min when the stage was stopped, after 3 h 45 min in all, to free
 the machine for run 13's detailed route, since both routers need about 31
 GB. Run 12 therefore has no ECO database, final database, Vt-recovery ECO,
 sign-off, clock-path slew check or hand-off views.
+
+Clock-path slew on the routed database
+--------------------------------------
+
+``make clock-slew`` on the routed database (``routed.odb``, before the ECO
+stage) with the ECO stage's extraction (``eco_routed.spef``) read for SS,
+TT and FF, in a copy of the flow whose constraints limit clock paths to 40
+ps (the check's bad-input run, DMU verification plan), read 2,576 clock
+nets and 13,463 clock input pins in each mode. Worst slew by class:
+
+.. code-block:: text
+
+   corner  register  sram  gate  tree
+   SS      54.9      24.8  54.0  64.9   (clkbuf_split_188/A)
+   TT      49.0      18.9  48.6  62.1
+   FF      46.7      16.0  48.0  63.0
+
+Every pin is within the constraints' 70 ps at each corner on this
+extraction, against release 1.0's 222.5 ps at TT. Sign-off's own
+extraction of a final database has not been read: run 12 has none.
