@@ -128,7 +128,10 @@ Open:
   but one miss at a scan input, so the stage took its rerouting path (149
   added cells). Its router stopped with DRT-1231 after 2 h 50 min and began
   again from the start, and the stage was stopped after 3 h 45 min in all,
-  to free the machine for run 13; run 12 has no sign-off. Run 13 (fresh
+  to free the machine for run 13; run 12 has no sign-off. `make clock-slew`
+  on its routed database and the ECO stage's extraction read every clock
+  pin within 70 ps at SS, TT and FF (worst 64.9 ps at SS, a tree buffer;
+  register pins 49.0 ps at TT). Run 13 (fresh
   clone of `6d77a38`, spare flop clocks tied low,
   `runs/r13-tied-spares.rst`) passed the tree stage (port registers 34.4,
   27.2 and 23.5 ps from the mean at SS, TT and FF; clock pins at most 55.0
