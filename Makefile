@@ -206,9 +206,9 @@ leakage: $(LAYOUT_DB)
 	  CHECK_DB=$(abspath $(LAYOUT_DB)) LEAKAGE_REPORT=$(abspath $(LEAKAGE_REPORT))
 
 # Slew at every input pin of the clock trees of a routed database, one
-# corner a session, on the parasitics that its sign-off run extracted. This
-# is a report: the constraints set no slew limit on clock paths, and
-# sign-off judges the registers' clock pins (scripts/clock_slew.tcl).
+# corner and one mode a session, on the parasitics that its sign-off run
+# extracted, against the clock-path transition limit of that mode's
+# constraints; any pin over it fails the target (scripts/clock_slew.tcl).
 .PHONY: clock-slew
 CLOCK_SLEW_DB ?= $(BUILD)/final.odb
 CLOCK_SLEW_PARASITICS ?= build/signoff/dmu/parasitics
