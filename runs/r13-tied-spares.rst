@@ -71,5 +71,8 @@ The router (14 threads) began at 02:18, once run 12's ECO stage had been
 stopped, with a CI run beside it at the lowest priority until 03:33. Its
 first iteration ended with 16,825 violations after 43 min (peak 27.3 GB;
 run 12: 17,155 after 49 min on a shared machine), and its second stood at
-40% with 12,168 after 29 min (run 12: 40 min). This record was last
-written with the router in its second iteration; nothing after it has run.
+40% with 12,168 after 29 min (run 12: 40 min). The run ended with the
+machine's session, the router at 70% of its second iteration with 8,743
+violations after 49 min of it (run 12: 52 min to the same point), so it
+has no routed database and no sign-off. Run 14 (``runs/r14-scan-hold.rst``)
+took its build up to global routing.
