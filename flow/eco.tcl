@@ -111,6 +111,16 @@ if {$skew_swaps} {
   incr vt_swaps [dmu_vt_repair max $margins 3]
   note [format "Vt swaps after the clock swaps: %d, after %s min" $vt_swaps [minutes]]
 }
+
+# Then delay the launch of paths still short of hold by slower twins of the
+# clock buffers in front of their launching registers, where setup allows
+set hold_skew_swaps [dmu_vt_hold_skew $margins 24 60.0]
+note [format "Clock Vt swaps for hold: %d, after %s min" $hold_skew_swaps [minutes]]
+if {$hold_skew_swaps} {
+  set vt_swaps [dmu_vt_repair min $margins 3]
+  incr vt_swaps [dmu_vt_repair max $margins 3]
+  note [format "Vt swaps after the hold clock swaps: %d, after %s min" $vt_swaps [minutes]]
+}
 note "After the Vt swaps"
 dmu_timing_summary $summary
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]

@@ -224,7 +224,10 @@ proc dmu_vt_repair {side margins rounds} {
 
 # Return the register instances that a clock buffer's output reaches,
 # through buffers only, or "" when it reaches a clock gate, an SRAM, a port
-# or more than a number of registers
+# or more than a number of registers. The tree builder's dummy loads
+# (inverters with an open output) are passed over; on run 14's routed
+# database one of them behind a leaf buffer had stopped every clock swap
+# there.
 proc dmu_vt_clock_registers {inst limit} {
   set registers {}
   set pending [list [sta::sta_to_db_inst $inst]]
@@ -240,6 +243,10 @@ proc dmu_vt_clock_registers {inst limit} {
       set master [[$load getMaster] getName]
       if {[string match BUF* $master]} {
         lappend pending $load
+      } elseif {[string match INV* $master] && [[$load findITerm Y] getNet] eq "NULL"} {
+        # A dummy load that the tree builder added for balance (clkload*),
+        # with its output open: no register behind it
+        continue
       } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
         lappend registers [$load getName]
       } else {
@@ -397,6 +404,92 @@ proc dmu_vt_slew_repair {bound hold_margin} {
       }
       puts [format "Slew at %s: %s -> %s, %.1f -> %.1f ps" $name $master $twin $before $after]
       incr swaps
+    }
+  }
+  return $swaps
+}
+
+# Hold repair by useful skew on the launch side, which needs no new wiring.
+# For each register input that still misses hold at a corner by the hold
+# margin after the data-path swaps, the buffers on the clock path of the
+# register that launches the path, which reach only a few registers (no
+# port register, clock gate or SRAM), take slower twins, one flavor at a
+# time, which delays the launch. A swap stands only where the endpoint
+# gains, the registers behind the buffer keep the lesser of their slack
+# before and the margins on the paths they launch (setup) and capture
+# (hold), and their clock slew at SS stays within a limit. On run 14's
+# routed database the data-path swaps left one hold miss, -0.5 ps at FF on
+# a scan hop into a register of the green reciprocal tables, whose launching
+# register has no slower data-path twin that keeps its setup. Return the
+# number of swaps.
+proc dmu_vt_hold_skew {margins max_registers slew_limit} {
+  lassign $margins setup_margin hold_margin
+  set ports {}
+  foreach name [dmu_port_registers] {
+    dict set ports $name 1
+  }
+  set keys(-scenes) slow
+  set scenes [sta::parse_scenes_or_all keys]
+  set ends {}
+  foreach scene {slow fast} {
+    foreach path [dmu_vt_failing $scene min $hold_margin 200] {
+      set pin [get_property $path endpoint]
+      set start [get_property $path startpoint]
+      if {[$pin is_top_level_port] || [$start is_top_level_port]} continue
+      dict set ends [get_full_name $pin] [get_full_name [$start instance]]
+    }
+  }
+  set swaps 0
+  dict for {end launcher} $ends {
+    set pin [get_pins $end]
+    set clock_pin [[get_cells $launcher] find_pin CLK]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} continue
+    set here $clock_pin
+    while {1} {
+      set driver ""
+      set iterator [[$here net] pin_iterator]
+      while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_driver]} {
+          set driver $other
+        }
+      }
+      $iterator finish
+      if {$driver eq "" || [$driver is_top_level_port]} break
+      set buffer [$driver instance]
+      if {![string match BUF* [get_property $buffer ref_name]]} break
+      set registers [dmu_vt_clock_registers $buffer $max_registers]
+      if {![llength $registers]} break
+      set port 0
+      foreach name $registers {
+        if {[dict exists $ports $name]} {
+          set port 1
+        }
+      }
+      if {$port} break
+      set here [$buffer find_pin A]
+      lassign [dmu_vt_register_slacks $registers] setup_before hold_before
+      while {[get_property $pin slack_min] < $hold_margin} {
+        set master [get_property $buffer ref_name]
+        set twin [dmu_vt_twin $master -1]
+        if {$twin eq ""} break
+        set before [get_property $pin slack_min]
+        replace_cell $buffer $twin
+        lassign [dmu_vt_register_slacks $registers] setup_after hold_after
+        set slew 0.0
+        foreach name $registers {
+          set slew [expr {max($slew, [dmu_pin_slew [[get_cells $name] find_pin CLK] $scenes])}]
+        }
+        if {[get_property $pin slack_min] <= $before || $slew > $slew_limit || \
+          $setup_after < min($setup_before, $setup_margin) || $hold_after < min($hold_before, $hold_margin)} {
+          replace_cell $buffer $master
+          break
+        }
+        puts [format "Clock Vt swap %s %s -> %s for hold at %s: %.1f -> %.1f ps, %d registers behind it" \
+          [get_full_name $buffer] $master $twin $end $before [get_property $pin slack_min] [llength $registers]]
+        incr swaps
+      }
+      if {[get_property $pin slack_min] >= $hold_margin} break
     }
   }
   return $swaps

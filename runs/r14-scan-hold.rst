@@ -46,6 +46,120 @@ timed with the extra uncertainty), two cells more than run 13:
 Detailed route
 --------------
 
-The router (14 threads) began at 04:40 on an otherwise idle machine.
-This record was last written with the router running; nothing after it
-has run.
+The router (14 threads) began at 04:40 on an otherwise idle machine and
+ended with no violation after 3 h 22 min (peak 31.8 GB):
+
+.. code-block:: text
+
+   iteration      0      1     2    3   4  5  6
+   violations 16972   1893   971   36   1  1  0
+   minutes     54.5   75.1  39.5 21.4 4.9 0.6 4.8
+
+Run 12's router took 3 h 38 min through 17,155, 1,721, 870, 20, 3, 3, 0;
+release 1.0's runs 10 and 11 took 126 and 153 min through 16,139, 1,692,
+848, 12, 5, 1, 1, 0.
+
+ECO stage, first pass
+---------------------
+
+On the routed database's extraction the ECO stage
+(``build/flow/eco_report.txt``) read:
+
+.. code-block:: text
+
+   Routed database, on extracted parasitics
+   Cells 59929, cell area 8901 um2, LVT 17141, RVT 35641, SLVT 7147 (11.9% SLVT, limit 25%)
+   Spare cells 672: 59929 cells with spares, 59257 without spares
+   slow setup WNS      3.7 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     11.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast setup WNS    176.4 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS     -3.9 ps  TNS      -10.0 ps  5 failing endpoints
+   Vt swaps: 16, after 1.9 min
+   After the Vt swaps
+   fast hold  WNS     -0.5 ps  TNS       -0.5 ps  1 failing endpoints
+   Worst setup 3.73 ps, worst hold -0.52 ps, 28 slew or load misses
+
+The register behind ``scan_in[16]`` no longer misses: after the swaps the
+axi_clk group's worst hold is +10.5 ps at FF, and the five worst hold
+endpoints of the clk group are scan inputs (SI) at -0.52, +2.32, +2.34,
++2.36 and +2.38 ps. The one miss left, -0.52 ps at FF, is a scan hop with
+no logic between the two registers, read by a timing run on the swapped
+database:
+
+.. code-block:: text
+
+   Startpoint: u_green.u_lane.voltage_code.mantissa_2[13]$_DFF_P_ (SDFHx1, LVT)
+   Endpoint:   u_config.u_tables_green.g_recip[6].u_recip.data_out[2]$_DFF_P_/SI (SDFHx1, RVT)
+   launch clock 239.8 ps (leaf buffer clkbuf_leaf_282_clk_regs, 21 registers)
+   capture clock 276.2 ps (behind the table's clock gate)
+   clock-to-QN 47.2 ps; required 287.91, arrival 287.39
+
+So the stage took its rerouting path: hold repair to the 5 ps margin
+found 116 endpoints and added 117 HB4xp67 and 7 other cells, and dropped
+the wiring of 130 nets. The ECO's router began at about 08:05 and read
+2,485 violations after its first iteration (66 min, 9 threads, peak 29.5
+GB), at the pace of run 12's. It could not end, with the final stage,
+the Vt-recovery ECO and sign-off after it, before the machine's session
+ended, so it was stopped at 09:20 in its second iteration. In that pass,
+the stage's repair also read the global-route stage's extra 30 ps on the
+register behind ``scan_in[16]``, because it sources that stage's
+preparation script; the stage should read the flow constraints alone
+there (open).
+
+ECO stage, second pass
+----------------------
+
+The data-path swaps cannot delay ``mantissa_2[13]``'s launch without
+costing setup on its functional paths, but the clock path of that register
+has buffers of its own below the tree's balancing level. The ECO stage
+now delays the launch of a path still short of hold by slower twins of
+the clock buffers in front of its launching register, one flavor at a
+time, where the endpoint gains and the registers behind the buffer keep
+their setup and hold margins (``dmu_vt_hold_skew`` in ``flow/eco_vt.tcl``);
+as the setup-side clock swaps, it needs no new wiring. The ECO stage was
+started again at 09:28 on the same routed database and read the same
+figures; the new step made no swap:
+
+.. code-block:: text
+
+   Vt swaps: 16, after 2.0 min
+   Clock Vt swaps for hold: 0, after 3.1 min
+   fast hold  WNS     -0.5 ps  TNS       -0.5 ps  1 failing endpoints
+
+so the stage took its rerouting path again (the same 116 endpoints under
+the 5 ps margin, 117 hold buffers) and was stopped at 09:34, before its
+router. A timing run on the swapped database read why: swapping the
+launching register's leaf buffer ``clkbuf_leaf_282_clk_regs``
+(BUFx12f, SLVT) to its RVT twin took the endpoint to +2.6 ps and the
+worst hold to +2.3 ps with worst setup unchanged (+3.7 ps at SS), but the
+step's walk of the clock path stopped at that buffer, because beside its 20
+registers it drives ``clkload86``, an inverter with an open output that the
+tree builder added for balance, which the walk took for a load it could
+not judge. The walk now passes over such dummy loads.
+
+ECO stage, third pass
+---------------------
+
+Started at 09:40 on the same routed database, the stage closed timing by
+swaps alone and kept the route stage's wiring (``build/flow/eco_report.txt``):
+
+.. code-block:: text
+
+   Vt swaps: 16, after 2.2 min
+   Clock Vt swap clkbuf_leaf_282_clk_regs BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L for hold at u_config.u_tables_green.g_recip[6].u_recip.data_out[2]$_DFF_P_/SI: -0.5 -> 0.6 ps, 20 registers behind it
+   Clock Vt swap clkbuf_leaf_282_clk_regs BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R for hold at u_config.u_tables_green.g_recip[6].u_recip.data_out[2]$_DFF_P_/SI: 0.6 -> 2.6 ps, 20 registers behind it
+   Clock Vt swaps for hold: 2, after 2.7 min
+   The Vt swaps closed timing, so the route stage's wiring stands
+   After the ECO, on extracted parasitics
+   Cells 59929, cell area 8901 um2, LVT 17125, RVT 35658, SLVT 7146 (11.9% SLVT, limit 25%)
+   Spare cells 672: 59929 cells with spares, 59257 without spares
+   slow setup WNS      3.7 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     11.6 ps  TNS        0.0 ps  0 failing endpoints
+   fast setup WNS    176.4 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.3 ps  TNS        0.0 ps  0 failing endpoints
+   ECO finished after 3.9 min
+
+``make signoff`` (final database, Vt-recovery ECO, both sign-off
+configurations and the project's checks) was started on it at 09:47. This
+record was last written with it running; nothing after the ECO stage has
+a result here yet.
