@@ -147,23 +147,23 @@ or could not change later without new base layers.
      - high
      - The constraints set no slew limit on clock paths, so sign-off judged only the registers' clock pins. Tree buffer inputs slewed up to 222.5 ps at TT behind level-5 buffers at the SRAM columns' edges, and clock gates up to 107.9 ps.
      - Both modes limit every clock-path pin to 70 ps. Displaced tree buffers move to their loads, and clock nets over 55 ps at SS are repaired at the tree stage; clock nets route on M4 to M7.
-     - sign-off's electrical check and ``make clock-slew`` on the final and Vt-recovery ECO databases (run 13)
-     - open: run 12 stopped in its ECO stage; run 13 under way
+     - sign-off's electrical check and ``make clock-slew`` on the final and Vt-recovery ECO databases (run 14)
+     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
    * - R3-2
      - high
      - The ``clk`` pin drove the register trunk and, over 127 um of wire, the clock gates' tree root, so the gated registers' arrival depended on the chip's clock driver.
      - A root buffer at the ``clk`` pin drives both trees, with two repeaters to the gates' tree root, and the trees are aligned at their roots before balancing.
-     - sign-off's clocks check (port registers within 42.1 ps at SS, TT and FF) and ``make clock-latency`` (run 13)
-     - open: run 12 stopped in its ECO stage; run 13 under way
+     - sign-off's clocks check (port registers within 42.1 ps at SS, TT and FF) and ``make clock-latency`` (run 14)
+     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
    * - R3-3
      - high
      - The layout held no spare cells, so a functional fix after tape-out needed new base layers.
      - 48 spare groups of 14 RVT cells, inputs and flop clock pins tied low, dont_touch, off the clock trees and scan chains, on a grid through every region.
-     - ``doc/spare_cells.txt``; sign-off's LVS and DRC with the spares in (run 13)
-     - open: run 12 stopped in its ECO stage; run 13 under way
+     - ``doc/spare_cells.txt``; sign-off's LVS and DRC with the spares in (run 14)
+     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
    * - R3-4
      - medium
      - Setup +3.4 ps at SS and hold +1.0 ps at FF leave little room, and a revision of the tree can move them either way.
      - The revision closes with no negative slack in any mode or corner.
-     - sign-off's slack check (run 13)
-     - open: run 12 stopped in its ECO stage; run 13 under way
+     - sign-off's slack check (run 14)
+     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way

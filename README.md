@@ -27,9 +27,14 @@ to 70 ps, the clock trees are built to that limit, a root buffer at the
 layers for metal-only fixes, their flops' clock pins tied off the trees.
 **Release 1.1 is not signed off.** Run 12 (`runs/r12-base-revision.rst`)
 routed the revision with no violation but was stopped in its ECO stage,
-and run 13 (`runs/r13-tied-spares.rst`), the current flow, was in its
-detailed route at this landing; the section "What is closed and what is
-open" gives their state.
+and run 13 (`runs/r13-tied-spares.rst`) ended with the machine's session
+in its detailed route. Run 14 (`runs/r14-scan-hold.rst`), on run 13's
+build from global routing on, routed with no violation (3 h 22 min), and
+its ECO stage closed timing by swaps alone with the route stage's wiring:
+setup +3.7 ps at SS and hold +2.3 ps at FF on the routed extraction (flow
+constraints). Its final database, Vt-recovery ECO and sign-off were
+running at this landing; the section "What is closed and what is open"
+gives the state.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -120,39 +125,35 @@ Open:
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
 - release 1.1 is not signed off. Run 12 (`make signoff` at commit
-  `4774e55`, spare flops still on the `clk` tree,
-  `runs/r12-base-revision.rst`) passed the tree stage (port registers 32.1
-  ps from the mean at SS), global routing with no overflow, and a detailed
-  route that ended with no violation (3 h 40 min). On the routed extraction
-  the ECO stage's Vt swaps left hold -5.5 ps at FF and -1.6 ps at SS, all
-  but one miss at a scan input, so the stage took its rerouting path (149
-  added cells). Its router stopped with DRT-1231 after 2 h 50 min and began
-  again from the start, and the stage was stopped after 3 h 45 min in all,
-  to free the machine for run 13; run 12 has no sign-off. `make clock-slew`
-  on its routed database and the ECO stage's extraction read every clock
-  pin within 70 ps at SS, TT and FF (worst 64.9 ps at SS, a tree buffer;
-  register pins 49.0 ps at TT). Run 13 (fresh
-  clone of `6d77a38`, spare flop clocks tied low,
-  `runs/r13-tied-spares.rst`) passed the tree stage (port registers 34.4,
-  27.2 and 23.5 ps from the mean at SS, TT and FF; clock pins at most 55.0
-  ps at SS on placement parasitics) and global routing with no overflow
-  (setup -20.9 ps, hold +1.3 ps at FF, 59,927 cells). Its detailed route
-  began at 02:18 and stood in its second iteration (16,825 violations after
-  the first, in 43 min) at this landing.
-  Its sign-off, the clock-path slew check, the clock-latency figures, the
-  hand-off views, the Vt and leakage figures with and without spares, and
-  the clean run of a release commit with `runs/signoff.csv` recorded anew
-  are all still to be made;
+  `4774e55`, spare flops still on the `clk` tree) routed with no violation
+  but its ECO stage took the rerouting path and was stopped. Run 13 (spare
+  flop clocks tied low) ended with the session in its detailed route. Run
+  14 (commit `00532b5` with the ECO change of `ebc53c6`,
+  `runs/r14-scan-hold.rst`) gave the register behind `scan_in[16]` 30 ps
+  more hold margin at global routing, where run 12's worst routed miss was
+  (-18.0 ps at SS), and routed with no violation; on the routed extraction
+  setup was +3.7 ps at SS and hold -3.9 ps at FF (5 endpoints), 16 Vt
+  swaps left one scan hop at -0.5 ps, and two slower twins of its
+  launching register's leaf clock buffer took it to +2.3 ps with no
+  wiring change (59,929 cells, 672 of them spares). Its `make signoff`
+  (final database, Vt-recovery ECO, both sign-off configurations, the
+  clock-path slew check, hand-off views) was running at this landing.
+  Still to be made after it: `runs/signoff.csv` recorded anew, the
+  clock-latency figures, the Vt and leakage figures with and without
+  spares, the integration notes' new arrivals, and one clean `make
+  signoff` of a release commit;
 - the ECO stage's rerouting path is slow on this revision: each detailed
   route of it iterates over the whole block (85 and 77 min for run 12's
-  first two iterations), and a DRT-1231 stop restarts it. Run 12's main
-  detailed route also took 3 h 40 min against 126 and 153 min in release 1.0's runs 10 and 11
-  at the same violation counts; whether the clock nets' M4 to M7 layer range
-  or the shared machine caused that is not yet known. Run 13's route, with
-  only a low-priority CI run beside it, ran at the same pace (first
-  iteration 43 min against run 12's 49, its second 40% done after 29 min
-  against 40), so the machine does not explain it; the layer range is
-  untested;
+  first two iterations, 66 min for run 14's first), and a DRT-1231 stop
+  restarts it. The main detailed route takes 3 h 20 to 3 h 40 min here
+  (runs 12 and 14, run 14 on an otherwise idle machine) against 79 to 153
+  min for release 1.0's at about the same violation counts; the clock
+  nets' M4 to M7 layer range is the suspected cause and is untested;
+- the ECO stage's rerouting path sources the global-route stage's
+  preparation script, so its repair also carries that stage's extra 30 ps
+  of hold margin at the register behind `scan_in[16]` (run 14's stopped
+  second pass); harmless to timing, but the stage should read the flow
+  constraints alone there;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
   at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
   edges, and 107.9 ps at the clock gates of the green reciprocal tables,
@@ -165,7 +166,7 @@ Open:
   only when every unclocked pin is a spare flop clock pin, and sign-off's
   early run on run 12's placed database with the spare clocks tied passed
   its check of complete constraints. Whether sign-off's whole run agrees is
-  known only once run 13's sign-off is taken.
+  known only once run 14's sign-off is taken.
 
 ## Building and testing
 
