@@ -163,3 +163,36 @@ swaps alone and kept the route stage's wiring (``build/flow/eco_report.txt``):
 configurations and the project's checks) was started on it at 09:47. This
 record was last written with it running; nothing after the ECO stage has
 a result here yet.
+
+Final database
+--------------
+
+``build/flow/final_report.txt`` (extracted parasitics, flow constraints):
+
+.. code-block:: text
+
+   slow setup WNS      3.7 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      2.3 ps  TNS        0.0 ps  0 failing endpoints
+   slow    clk       879 port registers, ... worst 38.6 ps from their mean, 37.7 ps from the mean of all registers
+   fast    clk       879 port registers, ... worst 23.7 ps from their mean, 26.7 ps from the mean of all registers
+   Worst clock slew at a register, slow corner: 53.0 ps
+   Worst clock slew at a tree cell, slow corner: 58.1 ps at clkbuf_repeat_160316913/A
+   Worst clock slew at a tree cell, fast corner: 56.2 ps at clkload31/A
+
+``make clock-latency`` on the final database with the parasitics of a
+``signoff run signoff/dmu.toml --record`` on it (mean register arrival,
+ps):
+
+.. code-block:: text
+
+   driver               clock      SS      TT      FF
+   BUFx4 (constraints)  clk     374.2   292.2   249.6
+   BUFx24               clk     368.8   288.9   247.1
+   BUFx4 (constraints)  axi_clk 392.2   296.8   245.8
+   BUFx24               axi_clk 389.3   295.0   244.6
+
+The layout picture (``runs/r14-routed.png``, written by
+``flow/layout_picture.py``) and the clock-tree picture
+(``runs/r14-clock-tree.png``, written by ``flow/clock_picture.py``) are
+the final stage's. The sign-off runs were still running when this section
+was written.
