@@ -76,9 +76,34 @@ repeaters, the clock gates' tree, so the pin presents one buffer input
 your clock driver only by that driver's own delay into this load.
 ``axi_clk`` already has its delay chain's first buffer at its pin.
 ``make clock-latency`` reads the mean register arrival with the
-constraints' BUFx4 and with a BUFx24 on the clock pins. Release 1.1's
-arrivals, its views and its figures follow once its run has signed off;
-until then the figures above, of release 1.0, stand.
+constraints' BUFx4 and with a BUFx24 on the clock pins. On run 14's final
+database, the first release 1.1 candidate to pass sign-off's run of
+``signoff/dmu.toml``, with that run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver on the clock pins
+     - ``clk`` mean SS / TT / FF (ps)
+     - ``axi_clk`` mean SS / TT / FF (ps)
+   * - BUFx4 (the constraints')
+     - 374.2 / 292.2 / 249.6
+     - 392.2 / 296.8 / 245.8
+   * - BUFx24
+     - 368.8 / 288.9 / 247.1
+     - 389.3 / 295.0 / 244.6
+
+A driver from BUFx4 to BUFx24 moves the ``clk`` arrival by 5.4 ps at SS
+and the ``axi_clk`` arrival by 2.9 ps, the same for gated and free
+registers, since both trees hang on the root buffer. Against release 1.0
+the ``clk`` arrival is later by 64.0 ps at SS (sign-off's BUFx4 figure,
+310.2 ps then), because the tree is built to the 70 ps clock-path limit and
+has a root buffer and alignment stages; the port budgets count from the
+mean arrival, so they move with it. At SS the registers' arrivals run from
+334.8 to 451.4 ps (``clk``) and 390.3 to 393.4 ps (``axi_clk``), with
+BUFx4. Release 1.1's views and their latency files are not yet built from
+a signed-off database; until they are, the table above, of release 1.0,
+stands for the views that you have.
 
 Resets
 ------

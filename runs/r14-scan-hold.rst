@@ -194,5 +194,35 @@ ps):
 The layout picture (``runs/r14-routed.png``, written by
 ``flow/layout_picture.py``) and the clock-tree picture
 (``runs/r14-clock-tree.png``, written by ``flow/clock_picture.py``) are
-the final stage's. The sign-off runs were still running when this section
-was written.
+the final stage's.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/dmu.toml --record --out build/signoff/dmu_rec -j 7``
+on the final database, beside the Vt-recovery ECO (started 09:58, 27 min):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 292 s
+   PASS  slack        36 of 36 items passed, 294 s
+   PASS  lvs          7 of 7 items passed, 327 s
+   PASS  ir           2 of 2 items passed, 690 s
+   PASS  routing      6 of 6 items passed, 900 s
+   PASS  clocks       16 of 16 items passed, 1055 s
+   PASS  constrained  19 of 19 items passed, 1055 s
+   PASS  mutants      2 of 2 items passed, 1534 s
+   PASS  drc          3 of 3 items passed, 1641 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (``report.json``): setup +3.7 ps at SS; hold +11.6, +6.2 and
++2.3 ps at SS, TT and FF in both modes; port registers 37.7 ps from the
+mean (at most 42.1); register clock slew 47.6 ps at TT; clock skew 116.5
+ps; 59,929 placed cells, 8,900.5 um2 of cells, 663.7 mm of wire, no router
+or DRC violation, IR drop 2.17%, 83.05 mW on the workload at TT (50.01 mW
+of it the SRAM model's). The electrical check now holds every clock pin to
+the constraints' 70 ps clock-path limit in both modes at each corner, and
+the constrained check passed with the 96 spare flop clock pins tied low.
+It wrote the dmu rows of ``runs/signoff.csv``: cell area, hold, power,
+setup and wire length changed from release 1.0's.
