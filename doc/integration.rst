@@ -97,9 +97,10 @@ A driver from BUFx4 to BUFx24 moves the ``clk`` arrival by 5.4 ps at SS
 and the ``axi_clk`` arrival by 2.9 ps, the same for gated and free
 registers, since both trees hang on the root buffer. Against release 1.0
 the ``clk`` arrival is later by 64.0 ps at SS (sign-off's BUFx4 figure,
-310.2 ps then), because the tree is built to the 70 ps clock-path limit and
-has a root buffer and alignment stages; the port budgets count from the
-mean arrival, so they move with it. At SS the registers' arrivals run from
+310.2 ps then); a timing run of run 14's routed database shows the root
+buffer, three delay buffers and four alignment buffers ahead of the
+register trunk. The port budgets count from the mean arrival, so they
+move with it. At SS the registers' arrivals run from
 334.8 to 451.4 ps (``clk``) and 390.3 to 393.4 ps (``axi_clk``), with
 BUFx4. Release 1.1's views and their latency files are not yet built from
 a signed-off database; until they are, the table above, of release 1.0,
