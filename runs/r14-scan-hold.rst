@@ -226,3 +226,25 @@ the constraints' 70 ps clock-path limit in both modes at each corner, and
 the constrained check passed with the 96 spare flop clock pins tied low.
 It wrote the dmu rows of ``runs/signoff.csv``: cell area, hold, power,
 setup and wire length changed from release 1.0's.
+
+Project checks, run by hand beside the sign-off runs
+----------------------------------------------------
+
+On the same build, before ``make signoff`` reached them:
+
+.. code-block:: text
+
+   make check-floorplan   Floorplan check: all passed (17 of 17 chains reach their scan_out;
+                          10485 flops on chains, 4 synchronizer and 96 spare flops off the chains)
+   make check-layout      final:   SLVT 12.06% of 59257 cells without spares (11.92% with), RVT 59.04% (59.50%)
+                          Layout check: all passed (die aspect 1.4000)
+   make check-layout LAYOUT_DB=build/flow/vt_eco.odb VT_RECOVERY=1
+                          Vt-recovery ECO: SLVT 7.59% without spares (7.51% with), RVT 72.05% (72.37%)
+                          Layout check: all passed
+   make leakage           cells at TT: final 166.183 uW (166.108 without the 672 spares, which leak 0.075),
+                          Vt-recovery ECO 138.461 uW (138.386 without spares), 16.7% less;
+                          SRAMs 773.400 uW both times (the SRAM model's one value; an estimate)
+
+Against release 1.0 (150.08 and 121.27 uW, SLVT 10.28% and 5.69%) the
+cells leak 11% more before and 14% more after the Vt-recovery ECO: the
+revision has 1,094 more cells (672 of them spares) and 7,146 SLVT cells before the Vt-recovery ECO against 6,049.
