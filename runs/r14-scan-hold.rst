@@ -248,3 +248,18 @@ On the same build, before ``make signoff`` reached them:
 Against release 1.0 (150.08 and 121.27 uW, SLVT 10.28% and 5.69%) the
 cells leak 11% more before and 14% more after the Vt-recovery ECO: the
 revision has 1,094 more cells (672 of them spares) and 7,146 SLVT cells before the Vt-recovery ECO against 6,049.
+
+``make clock-slew`` on the final database with that sign-off run's
+parasitics (``CLOCK_SLEW_PARASITICS=build/signoff/dmu_rec/parasitics``),
+against the constraints' 70 ps clock-path limit, every clock input pin
+(13,574 on 2,806 clock nets) in each mode at each corner:
+
+.. code-block:: text
+
+   corner  register  sram  gate  tree   over   (worst slew, ps; both modes alike)
+   SS      53.0      24.7  48.8  58.1   0
+   TT      47.6      18.9  38.3  55.2   0
+   FF      45.5      16.0  36.1  56.2   0
+   # PASS: every clock pin within 70 ps
+
+Release 1.0's tree read 222.5 ps at TT at its worst tree input (run 10).
