@@ -6,6 +6,15 @@ create_clock -name axi_clk -period 1683.6 [get_ports axi_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The paths between clk and axi_clk are synchronous. The chip may leave
+# axi_clk up to 30 ps early or late at its pin against the clk edge that it
+# is aligned with, so the crossing paths take 30 ps more uncertainty each
+# way, in setup and in hold.
+set_clock_uncertainty -setup 55 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 40 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 40 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # Clock-path transition limit, for every clock pin of the trees (buffers,
 # clock gates, SRAM and register clock pins) at every corner. Sign-off holds
 # the registers' clock pins to 60 ps at the typical corner; on release 1.0's

@@ -53,8 +53,10 @@ module dmu_axi_slave (
   reg [31:0] w_data;
   reg w_strobe_full;
   reg [9:0] ar_address;
+  reg b_pending;
   reg b_valid;
   reg [1:0] b_resp;
+  reg r_pending;
   reg r_valid;
   reg [1:0] r_resp;
   reg [31:0] r_data;
@@ -76,7 +78,7 @@ module dmu_axi_slave (
   // Start one access at a time, the write first
   wire write_held = aw_full & w_full;
   wire read_held = ar_full;
-  wire idle = ~request & ~acknowledge & ~b_valid & ~r_valid;
+  wire idle = ~request & ~acknowledge & ~b_pending & ~r_pending;
   wire start_write = idle & write_held;
   wire start_read = idle & ~write_held & read_held;
   wire start = start_write | start_read;
@@ -138,30 +140,45 @@ module dmu_axi_slave (
   end
 
   // Send the write response
+  // b_pending holds the response until it is taken; b_valid is its copy at
+  // the pin, also cleared at every edge that samples axi_rst_n low, so that
+  // BVALID is low from the first edge of an AXI reset. The slave's own state
+  // follows the synchronized reset alone.
+  wire b_pending_next = axi_reset ? 1'b0 :
+                        (finish & finish_write) ? 1'b1 :
+                        s_axi_bready ? 1'b0 : b_pending;
+
+  always @(posedge axi_clk) begin
+    b_pending <= b_pending_next;
+    b_valid <= b_pending_next & axi_rst_n;
+  end
+
   always @(posedge axi_clk) begin
     if (axi_reset) begin
-      b_valid <= 1'b0;
       b_resp <= OKAY;
     end else if (finish & finish_write) begin
-      b_valid <= 1'b1;
       b_resp <= finish_error ? SLVERR : OKAY;
-    end else if (s_axi_bready) begin
-      b_valid <= 1'b0;
     end
   end
 
   // Send the read response
+  // r_pending and r_valid as b_pending and b_valid
+  wire r_pending_next = axi_reset ? 1'b0 :
+                        (finish & ~finish_write) ? 1'b1 :
+                        s_axi_rready ? 1'b0 : r_pending;
+
+  always @(posedge axi_clk) begin
+    r_pending <= r_pending_next;
+    r_valid <= r_pending_next & axi_rst_n;
+  end
+
   always @(posedge axi_clk) begin
     if (axi_reset) begin
-      r_valid <= 1'b0;
       r_resp <= OKAY;
       r_data <= 32'd0;
     end else if (finish & ~finish_write) begin
-      r_valid <= 1'b1;
       r_resp <= finish_error ? SLVERR : OKAY;
       r_data <= finish_data;
-    end else if (s_axi_rready) begin
-      r_valid <= 1'b0;
     end
   end
 
