@@ -25,6 +25,16 @@ edge of ``clk``, so ``axi_clk`` rises on every other ``clk`` edge. Paths between
 the two are timed as synchronous paths inside the block, so you must not
 declare the clocks asynchronous at the chip level.
 
+The edge at the ``axi_clk`` pin may be at most 30 ps before or after the
+``clk`` edge that it is aligned with, at every corner and in both modes. The
+block's constraints time the paths between the two clocks with that skew, as
+30 ps more uncertainty each way. The Liberty models have no arc between the
+two clock pins, so your timer cannot check it. Balance the two pins at the
+chip level, with the divider's delay counted. Beyond 30 ps a request,
+acknowledge or ``core_available`` can be captured in the wrong cycle, and an
+access can hang, return wrong data or apply a table write that answered
+SLVERR.
+
 Port budgets count from the mean clock arrival at the block's registers. To
 use them as given, clock the registers that talk to the block at that mean
 arrival, which is the insertion delay below after the edge at the block's
@@ -112,6 +122,14 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low. Each is sampled by two plain flops
 in its own domain, so you may assert and release it asynchronously. The timing
 models give each reset a setup arc into its synchronizer and no hold arc.
+``axi_rst_n`` also clears ``s_axi_bvalid`` and ``s_axi_rvalid`` at the first
+``axi_clk`` edge that samples it low. If you assert it asynchronously, that may
+be the edge after the one at which it falls.
+
+Reset the decompressor with ``rst_n``, so that it starts again at beat 0 of
+line 0. A beat that it keeps valid through the reset is taken after it and
+judged against ``fill`` 0, so a beat for any line but 0 or 1 is dropped and
+sets DROP, and a beat for line 1 is held, which leaves line 0 unfilled.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +142,22 @@ models give each reset a setup arc into its synchronizer and no hold arc.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
 
+Pixel and compensation streams
+------------------------------
+
 The timing generator must delay its own syncs by 48 cycles, because the block
-returns no syncs.
+returns no syncs. Raise ``pix_in_vsync`` in the vertical blanking, no later
+than the first active pixel of line 0. If it rises after that pixel, the next
+line start is numbered line 0 again, and every later line of the frame takes
+the number and terms of the line above it, or neutral terms where the fill
+has been thrown out of step.
+
+The compensation port paces the decompressor by ready alone, and it drops at
+once every beat for a line other than the fill line and the line after it. Send the lines in order from 0 to 2159 and
+then from 0 again, each from beat 0. After a core reset, start at line 0.
+After a frame that ends early (a frame start that does not follow line 2159),
+start at line 1, because line 0 uses neutral terms unless its bank already
+holds it, and ``fill`` becomes 1 at its line start.
 
 Port budgets
 ------------

@@ -109,13 +109,19 @@ Addresses are bytes, and bits 1:0 are ignored. The slave serves one access at
 a time. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high
 while the slave can hold that channel's beat.
 
+An access starts one ``axi_clk`` cycle after the later of two edges: the edge
+that completes its hand-over (address and data for a write), and the edge at
+which the previous response is taken. BVALID or RVALID rises four ``axi_clk``
+cycles after that later edge, or one cycle after it when the slave refuses the
+access itself (a strobe other than 0xF, or the core in reset).
+
 The first row that applies gives the outcome.
 
 =============================================== ========= =======================
 Case                                            Response  Effect
 =============================================== ========= =======================
 write with ``s_axi_wstrb`` other than 0xF       SLVERR    none
-any access while the core is in reset           SLVERR    none, data 0
+any access while the core is in reset (below)   SLVERR    none, data 0
 read of a mapped address                        OKAY      data as below
 read of an unmapped address                     SLVERR    data 0
 write to an unmapped address                    SLVERR    none
@@ -125,12 +131,17 @@ write to CTRL or a table, window closed         SLVERR    none; REFUSED set
 write to CTRL or a table, window open           OKAY      written
 =============================================== ========= =======================
 
-When a write and a read are both held, the write is served first. A core
-reset that starts before the core has acted on an access ends it with SLVERR
+When a write and a read are both held, the write is served first. The slave
+judges whether the core is in reset at the edge at which the access starts. If
+any of ``r0`` to ``r4`` (DMU specification, Resets) is high before that edge,
+the access answers SLVERR with no effect. A core reset that starts later but
+before the core has acted on the access ends it with SLVERR
 and no effect. An access that the core acted on before the reset started keeps
 its response and its effect, so an OKAY to a table write means that the table
 holds the new value after the reset as well. An AXI reset alone drops the
 access. If the core had already acted on a write, the write stands.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``axi_clk`` edge that
+samples ``axi_rst_n`` low until the end of the reset.
 
 Registers
 ---------
@@ -200,7 +211,9 @@ compensation read and write on one macro   never happen. Both reach the macro tw
                                            that would make them meet
 beat completing a bank and ``fill``        the change of ``fill`` wins and the bank
 changing to that bank at one edge          is not complete
-frame start and line start in one cycle    the frame start first: the line is line 0
+frame start and line start or line end in  the frame start first: the line start
+one valid cycle                            begins line 0, and the line end sees
+                                           the tracker synced
 AXI write and read held together           the write first
 core reset and an AXI access in flight     the core's response and effect if the
                                            core acted before the reset blocked the

@@ -28,8 +28,8 @@ shift      mode                                ``scan_en`` high, 10 ns clocks
 
 Both clocks come from one source outside the block. Every rising edge of
 ``axi_clk`` is aligned with a rising edge of ``clk``, so paths between the two
-domains are timed as synchronous paths and no synchronizer is used between
-them. All configuration state, the tables included, is held on ``clk``. Only
+domains are timed as synchronous paths, with the pin skew that the DMU
+integration notes allow (Clocks), and no synchronizer is used between them. All configuration state, the tables included, is held on ``clk``. Only
 the AXI4-Lite protocol state is on ``axi_clk``.
 
 No flop has an asynchronous reset, because the ASAP7 scan flop has none. Each
@@ -159,8 +159,9 @@ State       Update                                                  After reset
 ``vblank``  see Configuration                                       0
 =========== ======================================================= ===========
 
-A frame start and a line start in one valid cycle are handled in that order,
-so the line is line 0. A pixel's column is ``x`` as it stands for that pixel: 0
+A frame start is handled before a line start or a line end in the same valid
+cycle, so such a line start begins line 0, and such a line end already sees
+``synced`` set. A pixel's column is ``x`` as it stands for that pixel: 0
 for the pixel that starts the line. The pixel's bypass bit is the inverse of
 ``CTRL.ENABLE`` as it stands before the edge that handles the pixel.
 
@@ -195,7 +196,8 @@ stood before the edge:
   ``count`` = 719 the bank is marked complete with line ``fill``;
 * line = ``fill`` otherwise (a misplaced ``last``, or a beat after the line
   is complete): the beat is dropped, the drop flag is set, and ``count`` is
-  set to 720 without completing the bank, so the line is never complete;
+  set to 720 without completing the bank, so a line that is not yet complete
+  never completes, and a complete line stays complete;
 * line = ``next(fill)``: the beat stays held, with ready low, until ``fill``
   moves on to it;
 * any other line: the beat is dropped and the drop flag is set.
@@ -320,8 +322,12 @@ answers SLVERR.
 Resets
 ------
 
-Each reset is sampled by two plain flops in its own domain. The core reset
-then runs a five-flop shift register, ``r0`` to ``r4``, on ``clk``. The logic
+Each reset is sampled by two plain flops in its own domain. The slave's
+BVALID and RVALID are also cleared at every ``axi_clk`` edge that samples
+``axi_rst_n`` low, so that they are low from the first edge of an AXI reset, as
+AMBA AXI requires of a slave in reset. The slave's other state follows the
+synchronized reset alone, so no access starts in the two edges before it. The
+core reset then runs a five-flop shift register, ``r0`` to ``r4``, on ``clk``. The logic
 behind the ports is reset while ``r2`` is high. ``comp_wr_ready`` is held low
 and the core refuses AXI accesses while any of ``r0`` to ``r4`` is high. So the
 ports stop accepting two cycles (one ``axi_clk`` cycle) before the logic is
