@@ -72,7 +72,8 @@
    "+test=arith",
    "+test=random",
    "+test=reset_write",
-   "+test=enable_change"
+   "+test=enable_change",
+   "+test=axi_reset"
   ]
  },
  "spec": "doc/plan.rst",

@@ -74,10 +74,30 @@ Bench runs
        term index, on both sides of a word fetch), the line start, the last
        pixel or the first blank, with the correction on, with neutral terms
        and with it off
+   * - axi_reset
+     - 2,761
+     - an AXI reset of 10 ``axi_clk`` cycles while a read response of INFO,
+       and then the response of a CTRL write in the window, waits on a low
+       ready, with ``axi_rst_n`` falling in each of the two ``clk`` cycles of
+       an ``axi_clk`` cycle. After each reset INFO or CTRL is read at once,
+       and each CTRL write must stand
 
-The eleven runs take about 24 s together on the RTL in Verilator. The model's
-self-test checks the reciprocal formula against exact rounding for all
-33,550,336 pairs of segment width and offset.
+In every run the bench also requires ``s_axi_rvalid`` and ``s_axi_bvalid`` to
+be low after each ``axi_clk`` edge that samples ``axi_rst_n`` low, from the
+first such edge on (AMBA AXI protocol specification, Reset), and ``axi_reset``
+first checks that the response is up when ``axi_rst_n`` falls. On the AXI
+slave of commit ``aab1720`` the run fails in Icarus at the first edge of the
+power-up reset (``s_axi_rvalid`` unknown), and in Verilator at cycle 1,248,
+the first edge of the reset that meets the read response (``s_axi_rvalid``
+high). A copy of the run with only the write cases fails there on
+``s_axi_bvalid``, and the run ``resets`` fails at cycle 12,288 on
+``s_axi_bvalid``, which rises at the second edge of that reset. On commit
+``db25885`` every run passes in Verilator, and ``axi_reset``, ``axi`` and
+``resets`` also pass in Icarus.
+
+The twelve runs take about 13 s together on the RTL in Verilator, not
+counting the build. The model's self-test checks the reciprocal formula
+against exact rounding for all 33,550,336 pairs of segment width and offset.
 
 Coverage and mutants
 --------------------

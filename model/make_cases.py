@@ -22,6 +22,10 @@ RESET_CYCLES = 64
 # The pixel handled at the first logic reset edge is this many stream entries after rst_n first goes low.
 RESET_LAG = 4
 AXI_RESET_CYCLES = 16
+# An AXI reset that meets a waiting response falls this many cycles after the access is issued, and lasts 10
+# axi_clk cycles.
+HELD_WAIT = 48
+HELD_RESET_CYCLES = 20
 BLANKS_TO_OPEN = dm.BLANK_OPEN + 2
 PAYLOADS = 2048
 CRAFTED = 24
@@ -37,7 +41,7 @@ LINK_EITHER = 3
 
 class Transaction:
     def __init__(self, cycle, write, address, data=0, strobe=0xF, ambiguous=None, deadline=DEADLINE,
-                 address_delay=0, data_delay=0, response_delay=0, may_drop=False, after=None):
+                 address_delay=0, data_delay=0, response_delay=0, may_drop=False, held=False, after=None):
         self.cycle = cycle
         self.write = write
         self.address = address
@@ -49,6 +53,7 @@ class Transaction:
         self.data_delay = data_delay
         self.response_delay = response_delay
         self.may_drop = may_drop
+        self.held = held
         self.after = after
         self.act = cycle + ACT_DELAY if after is None else after.act + 1
         self.answers = []
@@ -461,6 +466,7 @@ def write_run(run, result):
         assert 0 <= transaction.data < 1 << 32 and 0 <= transaction.link_value < 1 << 32
         word = transaction.cycle | transaction.deadline << 20 | int(transaction.write) << 32
         word |= int(transaction.ordered) << 33 | int(transaction.may_drop) << 34 | transaction.mode << 35
+        word |= int(transaction.held) << 37
         word |= transaction.address << 40 | transaction.strobe << 52 | transaction.data << 56
         word |= transaction.address_delay << 88 | transaction.data_delay << 92 | transaction.response_delay << 96
         word |= count << 104 | len(transaction.segments) << 120 | transaction.link << 128
@@ -1147,8 +1153,35 @@ def random_traffic(payloads):
     finish(run)
     return run
 
+
+def axi_reset_cases(payloads):
+    run = Run("axi_reset", 12, payloads)
+    start_resets(run)
+    run.read(100, dm.INFO)
+
+    # Reset the AXI side with a response waiting
+    # The master keeps its ready low, so the response is still up when axi_rst_n falls. The bench keeps every
+    # axi_clk edge on an even clk edge, so an even cycle starts right after an axi_clk edge and an odd one
+    # halfway between two. The writes go to CTRL in the open window and must stand after the reset.
+    cycle = window_edge(RESET_CYCLES + 8) + 100
+    cases = [(False, 0, None), (False, 1, None), (True, 0, dm.ENABLE | dm.TERMS_OFF), (True, 1, dm.ENABLE)]
+    for write, parity, value in cases:
+        cycle += (cycle + parity) % 2
+        if write:
+            run.write(cycle, dm.CTRL, value, may_drop=True, held=True, response_delay=255)
+        else:
+            run.read(cycle, dm.INFO, may_drop=True, held=True, response_delay=255)
+        run.axi_reset(cycle + HELD_WAIT, HELD_RESET_CYCLES)
+        first = cycle + HELD_WAIT + HELD_RESET_CYCLES
+        run.read(first, dm.CTRL if write else dm.INFO)
+        run.blank(first + DEADLINE + 50 - run.now)
+        cycle = run.now
+    finish(run)
+    return run
+
+
 RUNS = [workload, fill_cases, edge_cases, window_cases, axi_cases, reset_cases, reset_sweep, arithmetic,
-        random_traffic, reset_write, enable_change]
+        random_traffic, reset_write, enable_change, axi_reset_cases]
 
 
 def main():

@@ -148,6 +148,11 @@ module dmu_tb;
   logic [1:0] response [MAX_ACCESSES];
   int issued_at [MAX_ACCESSES];
 
+  // AXI reset
+  bit reset_sampled;
+  int reset_edges;
+  bit first_after_reset;
+
   // Sense pass-through
   logic [63:0] sense_state [4];
   logic [255:0] sense_last;
@@ -260,6 +265,9 @@ module dmu_tb;
     axi_judged = 1'b0;
     axi_quiet = 0;
     axi_allowed = 1 << 30;
+    reset_sampled = 1'b1;
+    reset_edges = 0;
+    first_after_reset = 1'b0;
     sense_last = 256'd0;
     sense_seen = 1'b0;
     for (int i = 0; i < 3; i++) begin
@@ -405,8 +413,25 @@ module dmu_tb;
   endtask
 
   function automatic void drop_access(int index);
-    if (!access_table[index][34])
-      fail($sformatf("access %0d to %03h was lost in an AXI reset that the run does not expect", index, access_table[index][51:40]));
+    logic [175:0] entry;
+    logic waiting;
+    string kind;
+    entry = access_table[index];
+    kind = "read";
+    if (entry[32])
+      kind = "write";
+    if (!entry[34])
+      fail($sformatf("access %0d to %03h was lost in an AXI reset that the run does not expect", index, entry[51:40]));
+
+    // Confirm that the response waits on the master's ready
+    if (entry[37]) begin
+      waiting = entry[32] ? s_axi_bvalid : s_axi_rvalid;
+      if (waiting !== 1'b1)
+        fail($sformatf("axi_rst_n falls at cycle %0d before the %s of %03h issued at cycle %0d has a response waiting",
+                       cycle, kind, entry[51:40], issued_at[index]));
+      $display("cycle %0d: axi_rst_n falls with the %s response of %03h waiting on a low ready", cycle, kind,
+               entry[51:40]);
+    end
     response[index] = NO_RESPONSE;
   endfunction
 
@@ -487,10 +512,12 @@ module dmu_tb;
       fail($sformatf("read response at cycle %0d with no read outstanding", cycle));
     if (s_axi_bvalid && s_axi_bready) begin
       judge_access(write_index, s_axi_bresp, 32'd0);
+      report_first(write_index, s_axi_bresp, 32'd0);
       write_index = -1;
     end
     if (s_axi_rvalid && s_axi_rready) begin
       judge_access(read_index, s_axi_rresp, s_axi_rdata);
+      report_first(read_index, s_axi_rresp, s_axi_rdata);
       read_index = -1;
     end
     if (write_index >= 0) begin
@@ -503,6 +530,48 @@ module dmu_tb;
       if (cycle > int'(entry[19:0]) + int'(entry[31:20]))
         fail($sformatf("read %0d of %03h has no response %0d cycles after cycle %0d", read_index, entry[51:40], entry[31:20], entry[19:0]));
     end
+  endtask
+
+  function automatic void report_first(int index, logic [1:0] got_response, logic [31:0] got_data);
+    string kind;
+    if (!first_after_reset)
+      return;
+    first_after_reset = 1'b0;
+    kind = "read";
+    if (access_table[index][32])
+      kind = "write";
+    $display("cycle %0d: first access after the AXI reset, %s of %03h, answered %0d with %08h as expected", cycle,
+             kind, access_table[index][51:40], got_response, got_data);
+  endfunction
+
+  // Check RVALID and BVALID after every axi_clk edge that samples axi_rst_n low
+  // A slave must drive both low during reset (AMBA AXI protocol specification, Reset), so the check starts
+  // at the first such edge, two edges before the slave's synchronized reset acts.
+  task automatic check_axi_reset();
+    int edge_cycle;
+    edge_cycle = cycle - cycle % 2;
+    if (cycle % 2 == 0) begin
+      if (reset_sampled)
+        reset_edges++;
+      else if (reset_edges > 0) begin
+        $display("cycle %0d: axi_rst_n released after %0d axi_clk edges, s_axi_rvalid and s_axi_bvalid low after each",
+                 cycle, reset_edges);
+        reset_edges = 0;
+        first_after_reset = 1'b1;
+      end
+    end
+    if (reset_sampled) begin
+      if (s_axi_rvalid !== 1'b0)
+        fail($sformatf("s_axi_rvalid is %b after the axi_clk edge at cycle %0d, which samples axi_rst_n low (edge %0d of the reset)",
+                       s_axi_rvalid, edge_cycle, reset_edges));
+      if (s_axi_bvalid !== 1'b0)
+        fail($sformatf("s_axi_bvalid is %b after the axi_clk edge at cycle %0d, which samples axi_rst_n low (edge %0d of the reset)",
+                       s_axi_bvalid, edge_cycle, reset_edges));
+    end
+
+    // Take the reset as the next edge will sample it
+    if (cycle % 2 == 1)
+      reset_sampled = !axi_rst_n;
   endtask
 
   // Compare every output with the model
@@ -599,6 +668,7 @@ module dmu_tb;
       drive_axi();
       #((period_ps - period_ps / 4 - 60) / 1000.0);
       check_outputs(entry);
+      check_axi_reset();
       measure(entry);
       if (presenting && comp_wr_ready) begin
         presenting = 1'b0;
