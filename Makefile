@@ -226,6 +226,26 @@ clock-slew:
 	done; \
 	exit $$status
 
+# Worst setup and hold slack of the paths between clk and axi_clk, each
+# mode and corner in a session of its own, on the parasitics that a sign-off
+# run extracted (scripts/crossing_slack.tcl); a negative slack fails
+.PHONY: crossing-slack
+CROSSING_DB ?= $(BUILD)/final.odb
+CROSSING_PARASITICS ?= build/signoff/dmu/parasitics
+CROSSING_REPORTS ?= $(BUILD)/crossing
+crossing-slack:
+	mkdir -p $(CROSSING_REPORTS)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/scripts/crossing_slack.tcl RUN_LOG_NAME_STEM=crossing_$${mode}_$$corner \
+	      CROSSING_DB=$(abspath $(CROSSING_DB)) CROSSING_CORNER=$$corner CROSSING_MODE=$$mode \
+	      CROSSING_SPEF=$(abspath $(CROSSING_PARASITICS))/$$corner.spef \
+	      CROSSING_REPORT=$(abspath $(CROSSING_REPORTS))/$${mode}_$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 .PHONY: clock-latency
 CLOCK_LATENCY_DB ?= $(BUILD)/final.odb
 CLOCK_LATENCY_PARASITICS ?= build/signoff/dmu/parasitics
@@ -295,6 +315,9 @@ signoff: final vt_eco
 	$(MAKE) --no-print-directory clock-slew || status=1; \
 	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DB=$(BUILD)/vt_eco.odb CLOCK_SLEW_PARASITICS=build/signoff/dmu_vt/parasitics \
 	  CLOCK_SLEW_REPORTS=$(BUILD)/clock_slew_vt_eco || status=1; \
+	$(MAKE) --no-print-directory crossing-slack || status=1; \
+	$(MAKE) --no-print-directory crossing-slack CROSSING_DB=$(BUILD)/vt_eco.odb CROSSING_PARASITICS=build/signoff/dmu_vt/parasitics \
+	  CROSSING_REPORTS=$(BUILD)/crossing_vt_eco || status=1; \
 	python3 scripts/four_state.py || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	python3 scripts/scan_shift.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --out build/sims/scan_final || status=1; \

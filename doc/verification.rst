@@ -265,6 +265,15 @@ Each of the project's own checks was run once on a bad input and failed:
        (``make clock-slew``)
      - fails in both modes at SS, TT and FF: 691, 123 and 84 pins over
        40 ps, exit status 2
+   * - ``scripts/crossing_slack.tcl``
+     - a parasitics folder with no SPEF file (``make crossing-slack``)
+     - stops with an error and writes no report, exit status 2
+   * - ``scripts/crossing_slack.tcl``
+     - run 15's placed database, which has no clock tree, with a copy of
+       the script that estimates placement parasitics in place of reading a
+       SPEF file
+     - fails in both modes at SS (setup -9,271.3 ps from ``clk`` to
+       ``axi_clk`` in the functional mode), exit status 2
    * - ``flow/check_sdc.tcl`` (``check_setup``)
      - a copy of run 12's placed database with the 96 spare flop clock pins
        tied low and one scan flop's clock pin moved onto a new, undriven net
@@ -338,3 +347,10 @@ SRAM and register clock pins) in both modes at SS, TT and FF on sign-off's
 parasitics, and fails where one pin is over the limit that the mode's
 constraints set. ``make signoff`` runs it on the final and the Vt-recovery
 ECO databases.
+
+The paths between ``clk`` and ``axi_clk`` are timed by sign-off with the
+constraints' 30 ps of pin skew, but sign-off reports no slack of its own for
+them. ``make crossing-slack`` (``scripts/crossing_slack.tcl``) gives the worst
+setup and hold slack each way, with the number of endpoints, in both modes at
+SS, TT and FF on sign-off's parasitics, and fails on a negative slack.
+``make signoff`` runs it on the final and the Vt-recovery ECO databases.
