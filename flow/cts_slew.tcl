@@ -183,10 +183,13 @@ proc dmu_split_clock_net {net driver} {
 }
 
 # Put a repeater halfway along each branch of a net, so that every load
-# below it is delayed alike and the subtree keeps its balance. The repeater
-# is added in the database, as lifts and splits are: after balancing,
-# insert_buffer -load_pins stopped here with EST-0104 (inconsistent
-# parasitics state) while edits in the database went through.
+# below it is delayed alike and the subtree keeps its balance. Each repeater
+# drives one pin, so a BUFx4f serves, and the next round upsizes one that is
+# slow. BUFx12f repeaters loaded a gated root net with 15 of them by 27 to
+# 35 fF of pins, which slewed 90 ps at SS. The repeater is added in the
+# database, as lifts and splits are: after balancing, insert_buffer
+# -load_pins stopped here with EST-0104 (inconsistent parasitics state)
+# while edits in the database went through.
 proc dmu_repeat_branches {net driver} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$driver getAvgXY] ok driver_x driver_y
@@ -195,7 +198,7 @@ proc dmu_repeat_branches {net driver} {
     lassign [$iterm getAvgXY] ok x y
     set location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
     incr ::dmu_balance_count
-    dmu_add_buffer repeat_$::dmu_balance_count BUFx12f_ASAP7_75t_SL $net $location [list $iterm]
+    dmu_add_buffer repeat_$::dmu_balance_count BUFx4f_ASAP7_75t_SL $net $location [list $iterm]
     incr added
   }
   return $added
