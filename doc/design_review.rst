@@ -148,22 +148,52 @@ or could not change later without new base layers.
      - The constraints set no slew limit on clock paths, so sign-off judged only the registers' clock pins. Tree buffer inputs slewed up to 222.5 ps at TT behind level-5 buffers at the SRAM columns' edges, and clock gates up to 107.9 ps.
      - Both modes limit every clock-path pin to 70 ps. Displaced tree buffers move to their loads, and clock nets over 55 ps at SS are repaired at the tree stage; clock nets route on M4 to M7.
      - sign-off's electrical check and ``make clock-slew`` on the final and Vt-recovery ECO databases (run 14)
-     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
+     - open: run 14's final database passed sign-off (SIGNOFF PASS of ``signoff/dmu.toml``) and ``make clock-slew`` (58.1 ps worst at SS); its Vt-recovery ECO's sign-off did not end. Run 15, with the changes below, has not reached sign-off
    * - R3-2
      - high
      - The ``clk`` pin drove the register trunk and, over 127 um of wire, the clock gates' tree root, so the gated registers' arrival depended on the chip's clock driver.
      - A root buffer at the ``clk`` pin drives both trees, with two repeaters to the gates' tree root, and the trees are aligned at their roots before balancing.
      - sign-off's clocks check (port registers within 42.1 ps at SS, TT and FF) and ``make clock-latency`` (run 14)
-     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
+     - open: run 14's final database passed sign-off's clocks check (port registers 37.7 ps from the mean at SS) and ``make clock-latency``; run 15 has not reached sign-off
    * - R3-3
      - high
      - The layout held no spare cells, so a functional fix after tape-out needed new base layers.
      - 48 spare groups of 14 RVT cells, inputs and flop clock pins tied low, dont_touch, off the clock trees and scan chains, on a grid through every region.
      - ``doc/spare_cells.txt``; sign-off's LVS and DRC with the spares in (run 14)
-     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
+     - open: run 14's final database passed sign-off's DRC and LVS with the spares in; run 15 has not reached sign-off
    * - R3-4
      - medium
      - Setup +3.4 ps at SS and hold +1.0 ps at FF leave little room, and a revision of the tree can move them either way.
      - The revision closes with no negative slack in any mode or corner.
      - sign-off's slack check (run 14)
-     - open: runs 12 and 13 ended before sign-off; run 14 closed its ECO stage and its sign-off is under way
+     - open: run 14's final database passed sign-off's slack check (setup +3.7 ps at SS, hold +2.3 ps at FF); run 15 has not reached sign-off
+
+Review of the AXI reset and the clock crossing
+----------------------------------------------
+
+These cases came from a reading of the slave against the AMBA AXI protocol
+specification (Reset) and of the constraints against the integration notes
+(Clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R4-1
+     - high
+     - BVALID and RVALID were cleared by the synchronized AXI reset alone, so a waiting response stayed valid for two ``axi_clk`` edges that sample ``axi_rst_n`` low.
+     - Each valid register is also cleared at every edge that samples ``axi_rst_n`` low. The slave's own state follows the synchronized reset.
+     - bench run axi_reset, and the per-edge check in every bench run
+     - open: passes on the RTL (sign-off's bench check); the layout with it (run 15) has not reached sign-off
+   * - R4-2
+     - high
+     - The paths between ``clk`` and ``axi_clk`` were timed at zero pin-to-pin skew, and the Liberty views have no arc between the two clock pins, so no timer checked the skew that the chip leaves.
+     - The integration notes allow 30 ps each way, and both modes' constraints add it to the crossing paths' setup and hold uncertainty.
+     - sign-off's slack check and ``make crossing-slack`` (run 15)
+     - open: run 15 has not reached sign-off

@@ -160,9 +160,8 @@ swaps alone and kept the route stage's wiring (``build/flow/eco_report.txt``):
    ECO finished after 3.9 min
 
 ``make signoff`` (final database, Vt-recovery ECO, both sign-off
-configurations and the project's checks) was started on it at 09:47. This
-record was last written with it running; nothing after the ECO stage has
-a result here yet.
+configurations and the project's checks) was started on it at 09:47. It
+ended with the machine before it finished (below).
 
 Final database
 --------------
@@ -224,8 +223,10 @@ or DRC violation, IR drop 2.17%, 83.05 mW on the workload at TT (50.01 mW
 of it the SRAM model's). The electrical check now holds every clock pin to
 the constraints' 70 ps clock-path limit in both modes at each corner, and
 the constrained check passed with the 96 spare flop clock pins tied low.
-It wrote the dmu rows of ``runs/signoff.csv``: cell area, hold, power,
-setup and wire length changed from release 1.0's.
+It wrote the dmu rows of the clone's ``runs/signoff.csv``: cell area, hold,
+power, setup and wire length changed from release 1.0's. That file was not
+committed before the run ended, so ``runs/signoff.csv`` still holds release
+1.0's rows.
 
 Project checks, run by hand beside the sign-off runs
 ----------------------------------------------------
@@ -263,3 +264,17 @@ against the constraints' 70 ps clock-path limit, every clock input pin
    # PASS: every clock pin within 70 ps
 
 Release 1.0's tree read 222.5 ps at TT at its worst tree input (run 10).
+
+End of the run
+--------------
+
+``make signoff``'s own run of ``signoff/dmu.toml`` gave SIGNOFF PASS (29
+passed, the record check 17 of 17 against the rows above). Its run of
+``signoff/dmu_vt.toml`` on the Vt-recovery ECO's database, and a separate
+``signoff run signoff/dmu_vt.toml --record`` beside it, were still running
+when the machine and its build were lost, as were the project's checks that
+``make signoff`` runs after them (the clock-path slew check of the
+Vt-recovery ECO's database, the four-state run, the write data proof, the
+scan shift run and the hand-off views with their checks). None of these has
+a result from run 14. The RTL and constraints changed after it (run 15), so
+run 14 is not repeated.

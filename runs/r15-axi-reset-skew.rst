@@ -1,0 +1,86 @@
+Run 15: AXI reset valids and the clk-axi_clk pin skew
+=====================================================
+
+Run 15 is ``make final`` (8 threads a stage, 14 for the detailed route) in
+a fresh clone of main with an empty ``build/`` on a new 15-core machine.
+Synthesis to placement ran at commit ``db25885``, which clears BVALID and
+RVALID at every ``axi_clk`` edge that samples ``axi_rst_n`` low and gives
+the paths between ``clk`` and ``axi_clk`` 30 ps more setup and hold
+uncertainty each way in both modes. The tree stage on ran at commit
+``abcd90b``, whose two tree-stage changes came out of this run (below);
+the later commits change no input of the stages up to the tree.
+
+Tree stage
+----------
+
+The first four tries of the stage stopped at the same point, in the slew
+repair after balancing:
+
+.. code-block:: text
+
+   Crossing registers: clk 372.7 ps at SS, axi_clk 383.7 ps, gap 2.1 ps after 23 buffers
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: cts.tcl, 90 EST-0104
+
+A copy of the stage that caught the error showed where it came from:
+
+.. code-block:: text
+
+   EXP slew repair failed: EST-0104
+   "rsz::insert_buffer_before_load_cmd $pin $buffer_cell $x $y $has_loc ..."
+       (procedure "insert_buffer" line 56)
+   "dmu_repeat_branches $net $driver"
+
+Edits in the database (a net created and destroyed) went through at the
+same point, before and after the failure. The removal of unloaded buffers
+just before it was the first suspect: one try reset the parasitics after
+it, and one moved it to the global-route stage, and the error stayed, so
+both changes were dropped. Commit ``a7699b5`` adds the
+repeaters in the database, as the stage adds lifts and splits, and the
+stage then ran to its end, but one gated root net (``u_sense.u_exit_data``)
+was left with 15 BUFx12f repeaters on it, 27 to 35 fF of pins:
+
+.. code-block:: text
+
+   Worst clock slew at a tree cell, slow corner: 88.1 ps at clkbuf_repeat_1198/A
+
+That is over the 70 ps clock-path limit, so the detailed route that had
+started on it was stopped after 6 min. Each repeater drives one pin, so
+commit ``abcd90b`` makes them BUFx4f, which the next round upsizes where
+slow. The stage then took 12.5 min:
+
+.. code-block:: text
+
+   2149 buffers added to balance the tree
+   Removed 73 buffers that drive nothing
+   Clock slew round 1: 16 nets over 55 ps at SS, 15 buffers upsized, 0 nets split, 5 repeaters, 0 left
+   Clock slew round 2: 4 nets over 55 ps at SS, 1 buffers upsized, 0 nets split, 59 repeaters, 0 left
+   Clock slew round 3: 0 nets over 55 ps at SS, 0 buffers upsized, 0 nets split, 0 repeaters, 0 left
+   slow    clk       879 port registers, ... worst 27.6 ps from their mean, 25.4 ps from the mean of all registers
+   Clock pins at slow    14061, worst slew 55.0 ps at u_config.u_tables_blue.g_knot[3].u_knot.data_out[10]$_DFF_P_/CLK
+   Clock pins at typical 14061, worst slew 48.6 ps at clkload26/A
+   After repair
+   slow setup WNS    -28.4 ps  TNS     -228.7 ps  14 failing endpoints
+   fast hold  WNS      2.1 ps  TNS        0.0 ps  0 failing endpoints
+
+Balancing added 2,149 buffers (run 13: 1,539), and the mean ``clk``
+register arrival at SS is 404.6 ps (run 13: 375.6 ps after balancing).
+
+Global route
+------------
+
+No overflow (M2 32.1%, M3 47.1%, M4 15.6%, M5 27.3%, M6 25.4%, M7 3.6%
+used), 772.9 mm, 4.9 min. The 40 ps of hold uncertainty that the stage
+puts behind ``scan_in[16]`` now lands on ``u_axi_slave.b_valid``, the first
+flop of chain 16 in this placement. After repair on global-route
+parasitics (``build/flow/groute_report.txt``):
+
+.. code-block:: text
+
+   Cells 59347, cell area 8813 um2, LVT 16123, RVT 34966, SLVT 8258 (13.9% SLVT, limit 25%)
+   slow setup WNS      3.4 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     13.2 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      1.7 ps  TNS        0.0 ps  0 failing endpoints
+
+These include the crossing paths with their 55 ps setup and 40 ps hold
+uncertainty.

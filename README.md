@@ -20,21 +20,25 @@ with every project check passing (run 10, `runs/r10-release.rst`).
 on that run's databases. Run 11 (`runs/r11-main.rst`) repeated it from a
 fresh clone of `a9b4e9d`. Release 1.0 stays buildable from its commit.
 
-Release 1.1 is a base-layer revision with the same RTL, outline, pins and
-locked limits: both modes' constraints limit the slew on every clock path
+Release 1.1 is a base-layer revision of the same outline, pins and
+locked limits. Both modes' constraints limit the slew on every clock path
 to 70 ps, the clock trees are built to that limit, a root buffer at the
 `clk` pin drives both trees, and 48 spare-cell groups stand in the base
 layers for metal-only fixes, their flops' clock pins tied off the trees.
-**Release 1.1 is not signed off.** Run 12 (`runs/r12-base-revision.rst`)
-routed the revision with no violation but was stopped in its ECO stage,
-and run 13 (`runs/r13-tied-spares.rst`) ended with the machine's session
-in its detailed route. Run 14 (`runs/r14-scan-hold.rst`), on run 13's
-build from global routing on, routed with no violation (3 h 22 min), and
-its ECO stage closed timing by swaps alone with the route stage's wiring:
-setup +3.7 ps at SS and hold +2.3 ps at FF on the routed extraction (flow
-constraints). Its final database, Vt-recovery ECO and sign-off were
-running at this landing; the section "What is closed and what is open"
-gives the state.
+It also changes the RTL and the constraints in two places: the AXI slave
+drives BVALID and RVALID low from the first `axi_clk` edge that samples
+`axi_rst_n` low, as AMBA AXI requires of a slave in reset (commit
+`db25885`), and the paths between `clk` and `axi_clk` are timed with 30 ps
+of skew between the two pins, either way, which the integration notes
+allow the chip (same commit).
+
+**Release 1.1 is not signed off.** Run 14 (`runs/r14-scan-hold.rst`), the
+revision without the two changes, passed sign-off of its final database
+(SIGNOFF PASS of `signoff/dmu.toml`), but its Vt-recovery ECO's sign-off,
+the project's checks after it and the hand-off views were lost with the
+machine before they ended. Run 15 (`runs/r15-axi-reset-skew.rst`) is the
+revision with the two changes, from an empty build; its state is given in
+"What is closed and what is open".
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
