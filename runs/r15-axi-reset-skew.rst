@@ -84,3 +84,51 @@ parasitics (``build/flow/groute_report.txt``):
 
 These include the crossing paths with their 55 ps setup and 40 ps hold
 uncertainty.
+
+Detailed route
+--------------
+
+The router (14 threads) began at 01:18 and ended with no violation after
+1 h 27 min (peak 31.1 GB). For the first 20 minutes a global route of the
+same commit in a second clone ran beside it at the lowest priority; that
+clone's global-route report equals this run's line for line.
+
+.. code-block:: text
+
+   iteration      0      1     2    3   4  5  6
+   violations 16410   1834  1006   26   1  1  0
+   minutes     18.5   31.4  14.7 11.0 6.8 0.8 3.3
+
+Run 14 took 3 h 22 min through 16,972, 1,893, 971, 36, 1, 1, 0 on the
+earlier machine, whose other stages were also slower (global route 9 min
+there, 4.9 min here). The machine may account for much of the gap to
+release 1.0's 126 to 153 min, which were taken on earlier machines too; the
+two were not run side by side.
+
+ECO stage
+---------
+
+On the routed database's extraction (``build/flow/eco_report.txt``):
+
+.. code-block:: text
+
+   Routed database, on extracted parasitics
+   Cells 59347, cell area 8813 um2, LVT 16123, RVT 34966, SLVT 8258 (13.9% SLVT, limit 25%)
+   slow setup WNS    -32.1 ps  TNS      -32.7 ps  2 failing endpoints
+   slow hold  WNS    -10.5 ps  TNS      -30.3 ps  3 failing endpoints
+   fast hold  WNS    -10.8 ps  TNS     -137.6 ps  81 failing endpoints
+   Vt swaps: 217, after 1.5 min
+   After the Vt swaps
+   slow setup WNS      5.7 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     10.2 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS     -2.8 ps  TNS       -7.1 ps  3 failing endpoints
+   Worst setup 5.70 ps, worst hold -2.75 ps, 114 slew or load misses
+
+Three hold misses at FF were left after the swaps, so the stage took its
+rerouting path: repair added 299 cells (291 HB4xp67 hold delays), which
+left setup +5.7 ps at SS and hold +1.7 ps at FF before routing, and its
+detailed route (9 threads) began at 02:53. The stage log warns at that
+repair that it has no estimated parasitics and uses wire load models
+(EST-0027), and it again sources the global-route preparation script, so
+the 40 ps of hold uncertainty at ``u_axi_slave.b_valid`` applies there too.
+Which three endpoints were left was not read before the rerouting began.

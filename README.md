@@ -37,8 +37,14 @@ revision without the two changes, passed sign-off of its final database
 (SIGNOFF PASS of `signoff/dmu.toml`), but its Vt-recovery ECO's sign-off,
 the project's checks after it and the hand-off views were lost with the
 machine before they ended. Run 15 (`runs/r15-axi-reset-skew.rst`) is the
-revision with the two changes, from an empty build; its state is given in
-"What is closed and what is open".
+revision with the two changes, from an empty build on a new machine. Its
+tree stage needed two fixes (commits `a7699b5` and `abcd90b`), and from
+there it ran with no overflow at global route (setup +3.4 ps at SS, hold
++1.7 ps at FF after repair, crossing paths included) and a detailed route
+with no violation in 1 h 27 min. On the routed extraction setup was
+-32.1 ps at SS and hold -10.8 ps at FF; the ECO stage's Vt swaps left three
+hold misses at FF (-2.8 ps), so it took its rerouting path, which was
+running at this landing. No database of run 15 has been signed off.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -128,36 +134,24 @@ Open:
   completed a route on run 9 for the first time (2 h 22 min, no violation)
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
-- release 1.1 is not signed off. Run 12 (`make signoff` at commit
-  `4774e55`, spare flops still on the `clk` tree) routed with no violation
-  but its ECO stage took the rerouting path and was stopped. Run 13 (spare
-  flop clocks tied low) ended with the session in its detailed route. Run
-  14 (commit `00532b5` with the ECO change of `ebc53c6`,
-  `runs/r14-scan-hold.rst`) gave the register behind `scan_in[16]` 30 ps
-  more hold margin at global routing, where run 12's worst routed miss was
-  (-18.0 ps at SS), and routed with no violation; on the routed extraction
-  setup was +3.7 ps at SS and hold -3.9 ps at FF (5 endpoints), 16 Vt
-  swaps left one scan hop at -0.5 ps, and two slower twins of its
-  launching register's leaf clock buffer took it to +2.3 ps with no
-  wiring change (59,929 cells, 672 of them spares). Its `make signoff`
-  (final database, Vt-recovery ECO, both sign-off configurations, the
-  clock-path slew check, hand-off views) was running at this landing.
-  Still to be made after it: `runs/signoff.csv` recorded anew, the
-  clock-latency figures, the Vt and leakage figures with and without
-  spares, the integration notes' new arrivals, and one clean `make
-  signoff` of a release commit;
+- release 1.1 is not signed off; see the section above and run 15's
+  record for how far its runs got;
 - the ECO stage's rerouting path is slow on this revision: each detailed
   route of it iterates over the whole block (85 and 77 min for run 12's
-  first two iterations, 66 min for run 14's first), and a DRT-1231 stop
-  restarts it. The main detailed route takes 3 h 20 to 3 h 40 min here
-  (runs 12 and 14, run 14 on an otherwise idle machine) against 79 to 153
-  min for release 1.0's at about the same violation counts; the clock
-  nets' M4 to M7 layer range is the suspected cause and is untested;
+  first two iterations, 66 min for run 14's first, on the earlier machine),
+  and a DRT-1231 stop restarts it;
 - the ECO stage's rerouting path sources the global-route stage's
   preparation script, so its repair also carries that stage's extra 30 ps
   of hold margin at the register behind `scan_in[16]` (run 14's stopped
   second pass); harmless to timing, but the stage should read the flow
   constraints alone there;
+- `axi_rst_n` now reaches the BVALID and RVALID registers directly, as
+  data. The constraints keep the reset's one-period bound and no hold
+  check, as for its synchronizer, so a reset that falls close to an
+  `axi_clk` edge can leave those two outputs metastable for that edge, and
+  a pulse of one `axi_clk` cycle (under the specified 8) would drop a
+  waiting valid for one edge and raise it again for the next. Neither is
+  simulated;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
   at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
   edges, and 107.9 ps at the clock gates of the green reciprocal tables,
@@ -169,8 +163,8 @@ Open:
   the 96 pins as unclocked; the flow's constraint check passes those lines
   only when every unclocked pin is a spare flop clock pin, and sign-off's
   early run on run 12's placed database with the spare clocks tied passed
-  its check of complete constraints. Whether sign-off's whole run agrees is
-  known only once run 14's sign-off is taken.
+  its check of complete constraints, as did run 14's whole sign-off of its
+  final database.
 
 ## Building and testing
 
@@ -209,6 +203,7 @@ Other targets:
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` (`HANDOFF_DB=` for another database) and their checks |
 | `make signoff` | the whole design to GDS and the Vt-recovery ECO, then `signoff run` of both configurations, the hand-off checks and the project's own checks; 4 h 34 min from a clean checkout on this 15-core machine, 2 h 6 min of it the detailed route (run 10) |
 | `make clock-slew` | the clock-path slew check: every clock pin of `build/flow/final.odb` in both modes at SS, TT and FF against the constraints' limit, on the parasitics of its last sign-off run, reports in `build/flow/clock_slew/` |
+| `make crossing-slack` | the worst setup and hold slack of the paths between `clk` and `axi_clk` each way, in both modes at SS, TT and FF, on the parasitics of the last sign-off run, reports in `build/flow/crossing/` |
 | `make clock-latency` | the register clock arrival of the same database at SS, TT and FF with the constraints' BUFx4 and with a BUFx24 on the clock pins |
 | `make spare-report` | `doc/spare_cells.txt`, the spare groups of the placed database |
 | `make formal` | the proof that the write data register holds each beat until the macros take it (SymbiYosys) |
