@@ -131,4 +131,19 @@ detailed route (9 threads) began at 02:53. The stage log warns at that
 repair that it has no estimated parasitics and uses wire load models
 (EST-0027), and it again sources the global-route preparation script, so
 the 40 ps of hold uncertainty at ``u_axi_slave.b_valid`` applies there too.
-Which three endpoints were left was not read before the rerouting began.
+A copy of the stage that stopped after its swaps (same database, same
+extraction, same swaps) named the three endpoints:
+
+.. code-block:: text
+
+   PROBE hold -2.75 at u_green.u_store.u_word.data_out[122]$_DFF_P_/SE from scan_en
+   PROBE hold -2.41 at u_green.u_store.u_word.data_out[93]$_DFF_P_/SE from scan_en
+   PROBE hold -1.97 at u_green.u_store.u_word.data_out[77]$_DFF_P_/SE from scan_en
+   PROBE hold 0.66 at u_sense.u_entry_data.data_out[253]$_DFF_P_/D from sense_in_data[253]
+
+All three are ``scan_en`` paths, which only the flow's constraints time
+(from the clock edge, with a minimum input delay of 0); sign-off holds
+``scan_en`` by case analysis in both modes. The rerouting was therefore
+taken for a check that sign-off does not make. The worst crossing path in
+the same report, ``core_available`` into ``u_axi_slave.request_write``,
+met hold at FF by 3.4 ps with its 40 ps of inter-clock uncertainty.
