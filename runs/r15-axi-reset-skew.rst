@@ -147,3 +147,24 @@ All three are ``scan_en`` paths, which only the flow's constraints time
 taken for a check that sign-off does not make. The worst crossing path in
 the same report, ``core_available`` into ``u_axi_slave.request_write``,
 met hold at FF by 3.4 ps with its 40 ps of inter-clock uncertainty.
+
+The rerouting path's detailed route (9 threads) converged through 3,679,
+3,093, 3,076 and then 756 violations in its fourth iteration, and ended
+with none; the stage took 103.4 min in all. Its result
+(``build/flow/eco_report.txt``):
+
+.. code-block:: text
+
+   Detailed routing ended after 1 attempts, at 102.4 min
+   Router markers: 0
+   Nets over the antenna rules: 0
+   After the ECO, on extracted parasitics
+   Cells 59646, cell area 8843 um2, LVT 15916, RVT 35470, SLVT 8260 (13.8% SLVT, limit 25%)
+   slow setup WNS    -16.1 ps  TNS     -102.7 ps  20 failing endpoints
+   slow hold  WNS     15.1 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      1.9 ps  TNS        0.0 ps  0 failing endpoints
+
+Hold is met, but the new wiring took setup from +5.7 ps before routing to
+-16.1 ps at SS, as the rerouting path did on run 9 (6 ps worse than the
+swaps alone). The stage has no swap pass after its route, so the final
+database carries the setup misses.
