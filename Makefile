@@ -134,10 +134,15 @@ $(STAMPS)/route: $(STAMPS)/groute $(STAMPS)/route.hash
 	touch $@
 
 # Timing repair on the routed database, installed where the final stage
-# reads the routed database
+# reads the routed database. After a rerouting first pass, a second pass
+# on its database and extraction closes timing by Vt swaps alone, or fails
+# the stage.
 $(STAMPS)/eco: $(STAMPS)/route $(STAMPS)/eco.hash
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco DMU_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+	if grep -q '^Detailed routing ended' $(BUILD)/eco_report.txt; then \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_second DMU_ECO_SECOND_PASS=1; \
+	fi
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	cp $(BUILD)/eco.sdc $(RESULTS)/5_route.sdc
 	touch $@

@@ -5,13 +5,17 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file join $::env(DMU_FLOW_DIR) timing_summary.tcl]
 source [file join $::env(DMU_FLOW_DIR) spare_names.tcl]
 
-# Read both corners and the routed database
+# Read both corners and the routed database. The second pass, after a
+# rerouting first pass, reads the first pass's database and extraction and
+# may only swap.
+set second_pass [expr {[info exists ::env(DMU_ECO_SECOND_PASS)] && $::env(DMU_ECO_SECOND_PASS)}]
+set input [expr {$second_pass ? "eco.odb" : "routed.odb"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(DMU_BUILD_DIR)/routed.odb
+log_cmd read_db $::env(DMU_BUILD_DIR)/$input
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set summary [open $::env(DMU_BUILD_DIR)/eco_report.txt w]
+set summary [open $::env(DMU_BUILD_DIR)/[expr {$second_pass ? "eco_second_report.txt" : "eco_report.txt"}] w]
 set start [clock seconds]
 
 # Write a line to the log and the report
@@ -65,8 +69,9 @@ proc net_pins {} {
 # parasitics come first, and a load set by the constraints is timed wrongly
 # until they are read again.
 proc read_parasitics {} {
+  set spef [expr {$::second_pass ? "eco.spef" : "eco_routed.spef"}]
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
   }
 }
 set ::clock_tree_built 1
@@ -135,11 +140,17 @@ note [format "Worst setup %.2f ps, worst hold %.2f ps, %d slew or load misses" $
 
 # Write the database with the route stage's wiring and markers when the
 # swaps closed timing
+if {$second_pass && !$::dmu_vt_only} {
+  close $summary
+  error "the second pass's Vt swaps left setup or hold short"
+}
 if {$::dmu_vt_only} {
-  note "The Vt swaps closed timing, so the route stage's wiring stands"
+  note "The Vt swaps closed timing, so the wiring stands"
   log_cmd write_db $::env(DMU_BUILD_DIR)/eco.odb
   log_cmd write_sdc -no_timestamp $::env(DMU_BUILD_DIR)/eco.sdc
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/eco_drc.rpt
+  if {!$second_pass} {
+    file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/eco_drc.rpt
+  }
   define_process_corner -ext_model_index 0 X
   extract $::env(RESULTS_DIR)/eco.spef
   note "After the ECO, on extracted parasitics"
