@@ -168,3 +168,24 @@ Hold is met, but the new wiring took setup from +5.7 ps before routing to
 -16.1 ps at SS, as the rerouting path did on run 9 (6 ps worse than the
 swaps alone). The stage has no swap pass after its route, so the final
 database carries the setup misses.
+
+Second ECO pass
+---------------
+
+A copy of the stage's swap sequence run on the rerouted database and its
+extraction made 32 swaps and closed timing. Commit ``4bdb881`` makes that
+a second pass of the stage, run whenever the first pass rerouted, which
+fails the stage if its swaps leave setup or hold short. It was run by
+hand on run 15's first-pass database (``make`` would have rerun the whole
+stage, 103 min), and the final stage was then rerun on its result:
+
+.. code-block:: text
+
+   Vt swaps: 32, after 1.4 min
+   The Vt swaps closed timing, so the wiring stands
+   After the ECO, on extracted parasitics
+   Cells 59646, cell area 8843 um2, LVT 15946, RVT 35439, SLVT 8261 (13.9% SLVT, limit 25%)
+   slow setup WNS      3.2 ps  TNS        0.0 ps  0 failing endpoints
+   slow hold  WNS     15.1 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      1.9 ps  TNS        0.0 ps  0 failing endpoints
+   ECO finished after 2.9 min
