@@ -189,3 +189,23 @@ stage, 103 min), and the final stage was then rerun on its result:
    slow hold  WNS     15.1 ps  TNS        0.0 ps  0 failing endpoints
    fast hold  WNS      1.9 ps  TNS        0.0 ps  0 failing endpoints
    ECO finished after 2.9 min
+
+Final database
+--------------
+
+``build/flow/final_report.txt`` (extracted parasitics, flow constraints):
+
+.. code-block:: text
+
+   Cells 59646, cell area 8843 um2, LVT 15946, RVT 35439, SLVT 8261 (13.9% SLVT, limit 25%)
+   slow setup WNS      3.2 ps  TNS        0.0 ps  0 failing endpoints
+   fast hold  WNS      1.9 ps  TNS        0.0 ps  0 failing endpoints
+   slow    clk       879 port registers, ... worst 37.4 ps from their mean, 35.9 ps from the mean of all registers
+   fast    clk       879 port registers, ... worst 23.9 ps from their mean, 24.1 ps from the mean of all registers
+   Worst clock slew at a register, slow corner: 64.0 ps at u_config.u_tables_blue.g_knot[3].u_knot.data_out[10]$_DFF_P_/CLK
+   Worst clock slew at a tree cell, slow corner: 61.3 ps at clkload13/A
+
+The layout picture (``runs/r15-routed.png``, written by
+``flow/layout_picture.py``) and the clock-tree picture
+(``runs/r15-clock-tree.png``, written by ``flow/clock_picture.py``) are
+the final stage's.
