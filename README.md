@@ -41,10 +41,13 @@ revision with the two changes, from an empty build on a new machine. Its
 tree stage needed two fixes (commits `a7699b5` and `abcd90b`), and from
 there it ran with no overflow at global route (setup +3.4 ps at SS, hold
 +1.7 ps at FF after repair, crossing paths included) and a detailed route
-with no violation in 1 h 27 min. On the routed extraction setup was
--32.1 ps at SS and hold -10.8 ps at FF; the ECO stage's Vt swaps left three
-hold misses at FF (-2.8 ps), so it took its rerouting path, which was
-running at this landing. No database of run 15 has been signed off.
+with no violation in 1 h 27 min. The ECO stage's swaps left three hold
+misses at FF on `scan_en` paths, which only the flow's constraints time,
+so it rerouted (clean, 103 min) and ended at -16.1 ps of setup at SS. A
+second pass of Vt swaps on that database, which commit `4bdb881` makes
+part of the stage, closed timing with the wiring kept: setup +3.2 ps at
+SS, hold +1.9 ps at FF, port registers 35.9 ps from the mean. It was run
+by hand on run 15's database, and the final stage rerun on it.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -135,7 +138,15 @@ Open:
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
 - release 1.1 is not signed off; see the section above and run 15's
-  record for how far its runs got;
+  record for how far its runs got. Still to be made: both sign-off
+  configurations on one database of the release commit, `runs/signoff.csv`
+  recorded anew, the hand-off views with the integration notes' arrivals,
+  and one clean `make signoff` of the release commit, which now includes
+  the ECO stage's second pass;
+- the ECO stage decides between swaps and rerouting on the flow's
+  constraints, which time `scan_en` from the clock edge with no minimum
+  delay; in run 15 three such hold misses at FF (-2.8 ps), which sign-off
+  does not time, sent it to its 103-minute rerouting path;
 - the ECO stage's rerouting path is slow on this revision: each detailed
   route of it iterates over the whole block (85 and 77 min for run 12's
   first two iterations, 66 min for run 14's first, on the earlier machine),
