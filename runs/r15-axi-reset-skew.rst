@@ -209,3 +209,29 @@ The layout picture (``runs/r15-routed.png``, written by
 ``flow/layout_picture.py``) and the clock-tree picture
 (``runs/r15-clock-tree.png``, written by ``flow/clock_picture.py``) are
 the final stage's.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/dmu.toml --record -j 7`` on the final database:
+
+.. code-block:: text
+
+   FAIL  crossings    2 of 3 items passed, 136 s
+           fail reset/rst_n: axi_rst_n to u_axi_slave.b_valid: stage 1 of 2 (u_axi_slave.b_valid) must feed
+           one flip-flop of its own clock and nothing else, and feeds s_axi_bvalid, axi_rst_n to
+           u_axi_slave.r_valid: ... feeds s_axi_rvalid, scan_out[16]
+   SIGNOFF FAIL dmu (not signed off): 27 passed; failed: crossings
+
+Every other check passed (slack, clocks, electrical, DRC, LVS, IR, bench,
+gate-level simulation): setup +4.2 ps, hold +2.8 ps, 81.5 mW. The crossing
+check reads the BVALID and RVALID registers, which now sample the
+asynchronous ``axi_rst_n`` pin directly, as the first stage of an
+unfinished synchronizer. That is the metastability weakness listed in the
+README, and sign-off refuses it: the AXI reset change of commit ``db25885``
+must be redone (for example with the reset pin declared synchronous to
+``axi_clk`` in the specification and constraints, or another structure)
+before release 1.1 can pass. ``signoff/dmu_vt.toml`` failed likewise; the
+project's checks passed (floorplan, layout, leakage, clock-path slew,
+crossing slack, four-state, formal, scan shift, hand-off views and their
+checks). Their reports are in the run's build only.

@@ -48,6 +48,10 @@ second pass of Vt swaps on that database, which commit `4bdb881` makes
 part of the stage, closed timing with the wiring kept: setup +3.2 ps at
 SS, hold +1.9 ps at FF, port registers 35.9 ps from the mean. It was run
 by hand on run 15's database, and the final stage rerun on it.
+Sign-off of that final database FAILS one check, crossings: BVALID and
+RVALID now sample the asynchronous `axi_rst_n` pin directly, which
+sign-off reads as an unfinished synchronizer. Every other check passed.
+The AXI reset change must be redone before release 1.1 can pass.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
