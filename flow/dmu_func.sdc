@@ -71,7 +71,9 @@ set_output_delay {*}$core -min 0 $chain_outputs
 
 # axi_clk: AXI4-Lite slave
 set bus [at_mean_arrival axi_clk]
-set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+# The chip asserts and releases axi_rst_n from a register on axi_clk, so it
+# has the budget of the bus inputs.
+set axi_inputs [get_ports {axi_rst_n s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
 set_input_delay {*}$bus -max 840 $axi_inputs
 set_input_delay {*}$bus -min 0 $axi_inputs
@@ -84,11 +86,8 @@ set_input_delay {*}$bus -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$bus -max 840 [get_ports {scan_out[16]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[16]}]
 
-# Resets
-# Each reset enters a two-flop synchronizer in its own domain, so it is
-# asynchronous. Bound its wire to one period of that clock and drop its hold
-# check.
+# Core reset
+# rst_n enters a two-flop synchronizer on clk, so it is asynchronous. Bound
+# its wire to one period of clk and drop its hold check.
 set_max_delay -ignore_clock_latency 841.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1683.6 -from [get_ports axi_rst_n]
-set_false_path -hold -from [get_ports axi_rst_n]

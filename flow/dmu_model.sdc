@@ -11,11 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 # into every arc, so the models keep only the block's own input arcs.
 # Derates are left out too, because write_timing_model ignores them.
 
-# Resets
-# Each reset enters a two-flop synchronizer in its own domain, so it is
-# asynchronous. Bound its wire to one period of that clock and drop its hold
-# check, which leaves the model with no hold arc on either reset.
+# Core reset
+# rst_n enters a two-flop synchronizer on clk, so it is asynchronous. Bound
+# its wire to one period of clk and drop its hold check, which leaves the
+# model with no hold arc on it. axi_rst_n is synchronous to axi_clk and keeps
+# its setup and hold arcs.
 set_max_delay -ignore_clock_latency 841.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1683.6 -from [get_ports axi_rst_n]
-set_false_path -hold -from [get_ports axi_rst_n]

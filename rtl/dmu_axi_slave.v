@@ -33,6 +33,9 @@ module dmu_axi_slave (
   localparam OKAY = 2'b00;
   localparam SLVERR = 2'b10;
 
+  // Delay the reset by two flops
+  // axi_rst_n is synchronous to axi_clk. The slave's state follows it two
+  // edges later, and only BVALID and RVALID follow the pin itself.
   wire axi_rst_n_sampled;
 
   dmu_sync u_sync (
@@ -140,10 +143,10 @@ module dmu_axi_slave (
   end
 
   // Send the write response
-  // b_pending holds the response until it is taken; b_valid is its copy at
+  // b_pending holds the response until it is taken. b_valid is its copy at
   // the pin, also cleared at every edge that samples axi_rst_n low, so that
-  // BVALID is low from the first edge of an AXI reset. The slave's own state
-  // follows the synchronized reset alone.
+  // BVALID is low from the first edge of an AXI reset. The rest of the slave
+  // follows the reset two edges later.
   wire b_pending_next = axi_reset ? 1'b0 :
                         (finish & finish_write) ? 1'b1 :
                         s_axi_bready ? 1'b0 : b_pending;

@@ -26,6 +26,7 @@ INTERFACES = [
     ("sense in", "input", "clk", ["sense_in_*"]),
     ("sense out", "output", "clk", ["sense_out_*"]),
     ("axi in", "input", "axi_clk", ["s_axi_*"]),
+    ("axi reset", "input", "axi_clk", ["axi_rst_n"]),
     ("axi out", "output", "axi_clk", ["s_axi_*"]),
     ("scan in", "input", "clk", [f"scan_in[{bit}]" for bit in range(16)]),
     ("scan out", "output", "clk", [f"scan_out[{bit}]" for bit in range(16)]),
@@ -33,9 +34,9 @@ INTERFACES = [
     ("scan out 16", "output", "axi_clk", ["scan_out[16]"]),
 ]
 
-# Ports with no budget: clocks, and the resets and scan enable, which the
+# Ports with no budget: clocks, and the core reset and scan enable, which the
 # model leaves without a hold arc or holds at 0
-UNBUDGETED = {"clk", "axi_clk", "rst_n", "axi_rst_n", "scan_en"}
+UNBUDGETED = {"clk", "axi_clk", "rst_n", "scan_en"}
 
 STA_SCRIPT = """\
 read_liberty {driver_library}

@@ -39,8 +39,12 @@ reason = "the scan chains are stitched after global placement"
 
 # Ports that the specification leaves open, as for the final database
 # The scan ports are idle in functional mode and get the pixel output budget.
-# In shift mode every port keeps its functional budget, and the scan ports
-# get 40% of the 10 ns period.
+# The AXI reset has the bus input budget. In shift mode every port keeps its
+# functional budget, and the scan ports get 40% of the 10 ns period.
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 0.840]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -100,8 +104,8 @@ load_ff = 2
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-reason = "each reset enters a two-flop synchronizer in its own domain"
+from = ["rst_n"]
+reason = "the core reset enters a two-flop synchronizer on clk"
 
 [[allow]]
 what = "unread_input"
