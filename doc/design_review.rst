@@ -191,6 +191,12 @@ specification (Reset) and of the constraints against the integration notes
      - Each valid register is also cleared at every edge that samples ``axi_rst_n`` low. The slave's own state follows the synchronized reset.
      - bench run axi_reset, and the per-edge check in every bench run
      - open: passes on the RTL (sign-off's bench check); the layout with it (run 15) has not reached sign-off
+   * - R4-3
+     - high
+     - The fix of R4-1 fed the asynchronous ``axi_rst_n`` pin to the D inputs of BVALID and RVALID outside a synchronizer, so a reset that fell in their sampling window could leave either metastable at its pin (sign-off's crossing check on run 15).
+     - ``axi_rst_n`` is synchronous to ``axi_clk``. Both modes' constraints give it the AXI input budget with setup and hold checks, and the timing views carry its arcs.
+     - sign-off's crossing and slack checks, and the bench's check that ``axi_rst_n`` changes only after an ``axi_clk`` edge
+     - open: no layout with it has reached sign-off
    * - R4-2
      - high
      - The paths between ``clk`` and ``axi_clk`` were timed at zero pin-to-pin skew, and the Liberty views have no arc between the two clock pins, so no timer checked the skew that the chip leaves.

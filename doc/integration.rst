@@ -119,12 +119,15 @@ stands for the views that you have.
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low. Each is sampled by two plain flops
-in its own domain, so you may assert and release it asynchronously. The timing
-models give each reset a setup arc into its synchronizer and no hold arc.
-``axi_rst_n`` also clears ``s_axi_bvalid`` and ``s_axi_rvalid`` at the first
-``axi_clk`` edge that samples it low. If you assert it asynchronously, that may
-be the edge after the one at which it falls.
+``rst_n`` and ``axi_rst_n`` are active low. ``rst_n`` is sampled by two plain
+flops on ``clk``, so you may assert and release it asynchronously. The timing
+models give it a setup arc into its synchronizer and no hold arc.
+
+Assert and release ``axi_rst_n`` from a register on ``axi_clk``, within the
+840 ps budget of the AXI inputs. AMBA AXI allows a system to assert ARESETn
+asynchronously, but this block needs it synchronous, and the timing models give
+it setup and hold arcs like the other AXI inputs. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low from the first ``axi_clk`` edge that samples it low.
 
 Reset the decompressor with ``rst_n``, so that it starts again at beat 0 of
 line 0. A beat that it keeps valid through the reset is taken after it and
@@ -153,11 +156,13 @@ the number and terms of the line above it, or neutral terms where the fill
 has been thrown out of step.
 
 The compensation port paces the decompressor by ready alone, and it drops at
-once every beat for a line other than the fill line and the line after it. Send the lines in order from 0 to 2159 and
-then from 0 again, each from beat 0. After a core reset, start at line 0.
+once every beat for a line other than the fill line and the line after it.
+Send the lines in order from 0 to 2159 and then from 0 again, each from beat
+0. After a core reset, start at line 0.
 After a frame that ends early (a frame start that does not follow line 2159),
-start at line 1, because line 0 uses neutral terms unless its bank already
-holds it, and ``fill`` becomes 1 at its line start.
+start at line 1 once line 0 has started. ``fill`` becomes 1 at that line start,
+and beats for line 1 sent before it are dropped. Line 0 uses neutral terms
+unless its bank already holds it.
 
 Port budgets
 ------------

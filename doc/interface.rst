@@ -15,7 +15,7 @@ Port                 Dir   Width  Clock     Edge  Budget and notes
 clk                  in    1                west  841.8 ps
 axi_clk              in    1                west  1683.6 ps, edges aligned with clk
 rst_n                in    1      clk       west  active low, synchronized
-axi_rst_n            in    1      axi_clk   west  active low, synchronized
+axi_rst_n            in    1      axi_clk   west  input 840, active low
 scan_en              in    1                west  shift mode only
 scan_in              in    17               west  chain inputs, 16 on clk, bit 16 on axi_clk
 scan_out             out   17               west  chain outputs
@@ -113,7 +113,9 @@ An access starts one ``axi_clk`` cycle after the later of two edges: the edge
 that completes its hand-over (address and data for a write), and the edge at
 which the previous response is taken. BVALID or RVALID rises four ``axi_clk``
 cycles after that later edge, or one cycle after it when the slave refuses the
-access itself (a strobe other than 0xF, or the core in reset).
+access itself (a strobe other than 0xF, or the core in reset). A core reset that
+ends an access before the core acts (below) answers it at the first ``axi_clk``
+edge before which any of ``r0`` to ``r4`` is high.
 
 The first row that applies gives the outcome.
 
@@ -140,8 +142,10 @@ and no effect. An access that the core acted on before the reset started keeps
 its response and its effect, so an OKAY to a table write means that the table
 holds the new value after the reset as well. An AXI reset alone drops the
 access. If the core had already acted on a write, the write stands.
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``axi_clk`` edge that
-samples ``axi_rst_n`` low until the end of the reset.
+``axi_rst_n`` is synchronous to ``axi_clk``. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low from the first ``axi_clk`` edge that samples it low
+until the end of the reset. The rest of the slave is reset from the third such
+edge, so an access can still start at the first two, and is then dropped.
 
 Registers
 ---------

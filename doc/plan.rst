@@ -21,7 +21,7 @@ Name       Kind                                Value
 clk        core clock                          841.8 ps (1.188 GHz)
 axi_clk    AXI4-Lite clock                     1683.6 ps (594 MHz)
 rst_n      core reset, active low              synchronized on ``clk``
-axi_rst_n  AXI reset, active low               synchronized on ``axi_clk``
+axi_rst_n  AXI reset, active low               synchronous to ``axi_clk``
 func       mode                                both clocks at speed
 shift      mode                                ``scan_en`` high, 10 ns clocks
 ========== =================================== ==============================
@@ -322,12 +322,17 @@ answers SLVERR.
 Resets
 ------
 
-Each reset is sampled by two plain flops in its own domain. The slave's
-BVALID and RVALID are also cleared at every ``axi_clk`` edge that samples
-``axi_rst_n`` low, so that they are low from the first edge of an AXI reset, as
-AMBA AXI requires of a slave in reset. The slave's other state follows the
-synchronized reset alone, so no access starts in the two edges before it. The
-core reset then runs a five-flop shift register, ``r0`` to ``r4``, on ``clk``. The logic
+``rst_n`` is asynchronous and is sampled by two plain flops on ``clk``.
+``axi_rst_n`` is synchronous to ``axi_clk``, with the input budget of the AXI
+ports, and the slave delays it by two flops. BVALID and RVALID are also cleared
+at every ``axi_clk`` edge that samples ``axi_rst_n`` low, so that they are low
+from the first edge of an AXI reset, as AMBA AXI requires of a slave in reset.
+The slave's other state is reset from the third such edge. At the first two, a
+held access can still start and be passed to the core, and a high ready can
+take a waiting response, so that an access that the slave holds whole starts at
+the second edge. The AXI reset drops such an access, and a write that the core
+has acted on stands. The synchronized core reset runs a five-flop shift
+register, ``r0`` to ``r4``, on ``clk``. The logic
 behind the ports is reset while ``r2`` is high. ``comp_wr_ready`` is held low
 and the core refuses AXI accesses while any of ``r0`` to ``r4`` is high. So the
 ports stop accepting two cycles (one ``axi_clk`` cycle) before the logic is
@@ -865,8 +870,9 @@ up to 60 ps and moved 157 of them up, which the pass cannot balance. The
 trial of release 1.0's session with a buffer at the pin for the gates' tree
 alone left the port registers 42.6 ps from the mean at SS.
 
-Every flop except the reset synchronizers' is on a scan chain: 16 chains on
-``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and ``scan_out[16:0]``.
+Every flop except the two reset stages of each reset is on a scan chain: 16
+chains on ``clk`` and one on ``axi_clk``, on ``scan_in[16:0]`` and
+``scan_out[16:0]``.
 
 SLVT is at most 25% of the cells. The leakage-recovery ECO swaps cells on the
 routed database to reach RVT at least 30% with SLVT still at most 25%.
