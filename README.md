@@ -28,9 +28,11 @@ layers for metal-only fixes, their flops' clock pins tied off the trees.
 It also changes the RTL and the constraints in two places: the AXI slave
 drives BVALID and RVALID low from the first `axi_clk` edge that samples
 `axi_rst_n` low, as AMBA AXI requires of a slave in reset (commit
-`db25885`), and the paths between `clk` and `axi_clk` are timed with 30 ps
-of skew between the two pins, either way, which the integration notes
-allow the chip (same commit).
+`db25885`), with `axi_rst_n` synchronous to `axi_clk` and timed as an AXI
+input with setup and hold checks in both modes (commit `b7a1fbd`), and the
+paths between `clk` and `axi_clk` are timed with 30 ps of skew between the
+two pins, either way, which the integration notes allow the chip (commit
+`db25885`).
 
 **Release 1.1 is not signed off.** Run 14 (`runs/r14-scan-hold.rst`), the
 revision without the two changes, passed sign-off of its final database
@@ -49,9 +51,11 @@ part of the stage, closed timing with the wiring kept: setup +3.2 ps at
 SS, hold +1.9 ps at FF, port registers 35.9 ps from the mean. It was run
 by hand on run 15's database, and the final stage rerun on it.
 Sign-off of that final database FAILS one check, crossings: BVALID and
-RVALID now sample the asynchronous `axi_rst_n` pin directly, which
-sign-off reads as an unfinished synchronizer. Every other check passed.
-The AXI reset change must be redone before release 1.1 can pass.
+RVALID sampled `axi_rst_n`, which run 15's constraints still treated as
+asynchronous, and sign-off read that as an unfinished synchronizer. Every
+other check passed. Commit `b7a1fbd` makes `axi_rst_n` synchronous to
+`axi_clk`, so no crossing entry names it any more. No layout of that
+commit or a later one has reached sign-off yet.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -160,13 +164,11 @@ Open:
   of hold margin at the register behind `scan_in[16]` (run 14's stopped
   second pass); harmless to timing, but the stage should read the flow
   constraints alone there;
-- `axi_rst_n` now reaches the BVALID and RVALID registers directly, as
-  data. The constraints keep the reset's one-period bound and no hold
-  check, as for its synchronizer, so a reset that falls close to an
-  `axi_clk` edge can leave those two outputs metastable for that edge, and
-  a pulse of one `axi_clk` cycle (under the specified 8) would drop a
-  waiting valid for one edge and raise it again for the next. Neither is
-  simulated;
+- `axi_rst_n` is synchronous to `axi_clk` since commit `b7a1fbd`: the
+  chip must assert and release it from a register on `axi_clk` within the
+  AXI inputs' 840 ps (DMU integration notes, Resets). Its setup and hold
+  at the synchronizer and at BVALID and RVALID are timed in both modes,
+  but no routed database with these constraints has been signed off;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
   at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
   edges, and 107.9 ps at the clock gates of the green reciprocal tables,
