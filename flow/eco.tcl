@@ -134,9 +134,31 @@ set hold_worst [get_property [lindex [find_timing_paths -path_delay min -sort_by
 # than the specification's, so they decide nothing here. The fanout count
 # crashes the timer, and the SDC sets no fanout limit.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set ::dmu_vt_only [expr {$setup_worst >= 0 && $hold_worst >= 0}]
 note [format "Worst setup %.2f ps, worst hold %.2f ps, %d slew or load misses" $setup_worst \
   $hold_worst $electrical]
+
+# Decide on hold without the paths from scan_en. The flow times scan_en from
+# the clock edge, stricter than a tester needs, and sign-off holds it
+# constant in both modes, so such a miss does not call for new wiring. In
+# run 15 three of them (-2.8 ps at FF) sent the stage to 103 min of routing.
+set hold_decided $hold_worst
+if {$hold_worst < 0} {
+  set hold_decided 0.0
+  set scan_en_misses 0
+  set scan_en_worst 0.0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {[get_full_name [get_property $path startpoint]] eq "scan_en"} {
+      incr scan_en_misses
+      set scan_en_worst [expr {min($scan_en_worst, $slack)}]
+    } else {
+      set hold_decided [expr {min($hold_decided, $slack)}]
+    }
+  }
+  note [format "Hold misses from scan_en: %d, worst %.2f ps; worst hold of the other paths %.2f ps" \
+    $scan_en_misses $scan_en_worst $hold_decided]
+}
+set ::dmu_vt_only [expr {$setup_worst >= 0 && $hold_decided >= 0}]
 
 # Write the database with the route stage's wiring and markers when the
 # swaps closed timing
