@@ -22,8 +22,8 @@ RESET_CYCLES = 64
 # The pixel handled at the first logic reset edge is this many stream entries after rst_n first goes low.
 RESET_LAG = 4
 AXI_RESET_CYCLES = 16
-# An AXI reset that meets a waiting response falls this many cycles after the access is issued, and lasts 10
-# axi_clk cycles.
+# An AXI reset that meets a waiting response falls in the last even cycle up to this many cycles after the
+# access is issued, and lasts 10 axi_clk cycles.
 HELD_WAIT = 48
 HELD_RESET_CYCLES = 20
 BLANKS_TO_OPEN = dm.BLANK_OPEN + 2
@@ -290,6 +290,14 @@ def simulate(run):
     for start, length in run.axi_resets:
         for cycle in range(start, min(start + length, cycles)):
             axi_reset[cycle] = False
+
+    # Refuse an axi_rst_n change in an odd cycle
+    # axi_rst_n is synchronous to axi_clk, whose edges fall on even clk edges, so it may change only in an
+    # even cycle. The bench holds it low ahead of edge 0.
+    for cycle in range(1, cycles, 2):
+        if axi_reset[cycle] != axi_reset[cycle - 1]:
+            raise AssertionError(f"{run.name}: axi_rst_n changes in odd cycle {cycle}")
+
     sense = [False] * cycles
     for start, length in run.sense_bursts:
         for cycle in range(start, min(start + length, cycles)):
@@ -507,9 +515,10 @@ def prologue(run, tables, ctrl=dm.ENABLE, fill_first=True, noise=None):
 
 def start_resets(run):
     """Hold both resets from power-up for exactly their minimum length."""
-    # The bench also drives both resets low ahead of edge 0, so each stream entry is one cycle shorter.
+    # The bench also drives both resets low ahead of edge 0, so the core reset's entry is one cycle shorter.
+    # axi_rst_n rises in cycle 14, right after edge 14, so edges 0 to 14 sample it low.
     run.core_reset(0, RESET_CYCLES - 1)
-    run.axi_reset(0, AXI_RESET_CYCLES - 1)
+    run.axi_reset(0, AXI_RESET_CYCLES - 2)
 
 
 def finish(run, tail=64):
@@ -779,11 +788,13 @@ def reset_cases(payloads):
     run.line(1500, 1000, image, 1)
 
     # Reset the AXI side during writes
+    # Each write is issued in an even cycle, so its valid is first sampled 2 cycles later. Even delays from 2
+    # to 24 put the first axi_clk edge that samples the reset at each of the 12 edges after that one.
     run.blank(dm.BLANK_OPEN + 200)
     knot = dm.table_base(2) + 4 * 7
     old = tables[2].knots[7]
-    cycle = run.now
-    for delay in range(1, 25):
+    cycle = run.now + run.now % 2
+    for delay in range(2, 25, 2):
         run.write(cycle, knot, old ^ (0x5A5 + delay), ambiguous="reset", may_drop=True, deadline=RESET_DEADLINE)
         run.axi_reset(cycle + delay)
         first = cycle + delay + AXI_RESET_CYCLES
@@ -804,7 +815,7 @@ def reset_cases(payloads):
     run.sense(start + 100, 400)
     start = run.now
     run.read(start + 790, dm.table_base(1) + 0x2C0, may_drop=True, deadline=RESET_DEADLINE)
-    together = start + 800
+    together = start + 800 - (start + 800) % 2
     run.core_reset(together)
     run.axi_reset(together)
     run.read(together + AXI_RESET_CYCLES, dm.INFO)
@@ -1162,7 +1173,8 @@ def axi_reset_cases(payloads):
     # Reset the AXI side with a response waiting
     # The master keeps its ready low, so the response is still up when axi_rst_n falls. The bench keeps every
     # axi_clk edge on an even clk edge, so an even cycle starts right after an axi_clk edge and an odd one
-    # halfway between two. The writes go to CTRL in the open window and must stand after the reset.
+    # halfway between two. Each access is issued in either cycle, and axi_rst_n falls at the start of an even
+    # cycle. The writes go to CTRL in the open window and must stand after the reset.
     cycle = window_edge(RESET_CYCLES + 8) + 100
     cases = [(False, 0, None), (False, 1, None), (True, 0, dm.ENABLE | dm.TERMS_OFF), (True, 1, dm.ENABLE)]
     for write, parity, value in cases:
@@ -1171,8 +1183,9 @@ def axi_reset_cases(payloads):
             run.write(cycle, dm.CTRL, value, may_drop=True, held=True, response_delay=255)
         else:
             run.read(cycle, dm.INFO, may_drop=True, held=True, response_delay=255)
-        run.axi_reset(cycle + HELD_WAIT, HELD_RESET_CYCLES)
-        first = cycle + HELD_WAIT + HELD_RESET_CYCLES
+        fall = cycle + HELD_WAIT - parity
+        run.axi_reset(fall, HELD_RESET_CYCLES)
+        first = fall + HELD_RESET_CYCLES
         run.read(first, dm.CTRL if write else dm.INFO)
         run.blank(first + DEADLINE + 50 - run.now)
         cycle = run.now
