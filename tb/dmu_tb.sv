@@ -293,6 +293,12 @@ module dmu_tb;
 
   // Drive the pixel, resets and sense inputs
   task automatic drive_stream(logic [79:0] entry);
+    // Refuse an axi_rst_n change away from an axi_clk edge
+    // axi_rst_n is synchronous to axi_clk, which rises with every even clk edge. An odd cycle's inputs change
+    // about 1.25 clk periods after the last axi_clk edge, outside the AXI input budget.
+    if (cycle % 2 == 1 && entry[35] !== axi_rst_n)
+      fail($sformatf("axi_rst_n changes to %b in odd cycle %0d, %0d ps after an axi_clk edge; it may change only in an even cycle, right after an axi_clk edge",
+                     entry[35], cycle, period_ps + period_ps / 4));
     pix_in_valid = entry[0];
     pix_in_de = entry[1];
     pix_in_hsync = entry[2];
