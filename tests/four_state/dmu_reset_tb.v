@@ -130,7 +130,8 @@ module dmu_reset_tb;
   end
 
   // Release each reset after its own count of rising edges
-  // The releases fall between rising edges of both clocks, so no edge samples them ambiguously.
+  // rst_n is released halfway between two clk edges. axi_rst_n is synchronous to axi_clk, so it is released a
+  // quarter clk period after the last axi_clk edge that samples it low, within the AXI input budget.
   initial begin
     #(RESET_CYCLES * CLK_PERIOD);
     rst_n = 1'b1;
@@ -138,7 +139,7 @@ module dmu_reset_tb;
   end
 
   initial begin
-    #(AXI_RESET_CYCLES * AXI_PERIOD);
+    #(CLK_PERIOD / 2 + (AXI_RESET_CYCLES - 1) * AXI_PERIOD + CLK_PERIOD / 4);
     axi_rst_n = 1'b1;
     $display("axi_clk cycle %0d: axi_rst_n released", AXI_RESET_CYCLES);
   end
