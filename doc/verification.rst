@@ -42,10 +42,11 @@ Bench runs
        strobes, write-one-to-clear, back-to-back accesses from both ``clk``
        phases, and write before read
    * - resets
-     - 21,106
+     - 19,090
      - each reset alone and both together, a core reset in mid-line, an AXI
-       reset at each cycle of a write, and an access in the first cycle after
-       each reset
+       reset first sampled at each of the 12 ``axi_clk`` edges after the one
+       that takes a table write, and an access in the first cycle after each
+       reset
    * - reset_sweep
      - 32,989
      - a core reset at each cycle of a beat burst and of a table write
@@ -75,12 +76,13 @@ Bench runs
        pixel or the first blank, with the correction on, with neutral terms
        and with it off
    * - axi_reset
-     - 2,761
+     - 2,758
      - an AXI reset of 10 ``axi_clk`` cycles while a read response of INFO,
        and then the response of a CTRL write in the window, waits on a low
-       ready, with ``axi_rst_n`` falling in each of the two ``clk`` cycles of
-       an ``axi_clk`` cycle. After each reset INFO or CTRL is read at once,
-       and each CTRL write must stand
+       ready. Each access is issued in either ``clk`` cycle of an ``axi_clk``
+       cycle, and ``axi_rst_n`` is first sampled low 24 ``axi_clk`` edges
+       after the edge that takes the access. After each reset INFO or CTRL is
+       read at once, and each CTRL write must stand
 
 In every run the bench also requires ``s_axi_rvalid`` and ``s_axi_bvalid`` to
 be low after each ``axi_clk`` edge that samples ``axi_rst_n`` low, from the
@@ -90,10 +92,18 @@ slave of commit ``aab1720`` the run fails in Icarus at the first edge of the
 power-up reset (``s_axi_rvalid`` unknown), and in Verilator at cycle 1,248,
 the first edge of the reset that meets the read response (``s_axi_rvalid``
 high). A copy of the run with only the write cases fails there on
-``s_axi_bvalid``, and the run ``resets`` fails at cycle 12,288 on
-``s_axi_bvalid``, which rises at the second edge of that reset. On commit
-``db25885`` every run passes in Verilator, and ``axi_reset``, ``axi`` and
-``resets`` also pass in Icarus.
+``s_axi_bvalid``, and the run ``resets`` fails at cycle 11,812 on
+``s_axi_bvalid``, which rises at the second edge of that reset. On the RTL of
+commit ``b7a1fbd`` every run passes in Verilator and in Icarus.
+
+Because ``axi_rst_n`` is synchronous to ``axi_clk``, the vectors change it only
+at the start of an even cycle, right after an ``axi_clk`` edge, and
+``model/make_cases.py`` stops with an error on any other change. The bench
+fails a run in which ``axi_rst_n`` changes in an odd cycle, about 1,050 ps after
+an ``axi_clk`` edge and outside the AXI input budget. That check was seen to
+fail in ``axi_reset`` with the fall of its first held-response reset moved from
+cycle 1,246 to cycle 1,245, and in every run with the vectors of commit
+``ca1f639``, whose power-up reset is released in cycle 15.
 
 The twelve runs take about 13 s together on the RTL in Verilator, not
 counting the build. The model's self-test checks the reciprocal formula
@@ -127,6 +137,11 @@ figures:
      - 29 of 30
    * - Mutants caught, control logic
      - 19 of 20
+
+On commit ``21f713b``, whose vectors change ``axi_rst_n`` only right after an
+``axi_clk`` edge, the same command passed every check it ran, with 99.08% of
+lines (431 of 435), 98.84% of branches (170 of 172) and again 29 of 30 and 19
+of 20 mutants caught.
 
 The same two mutants survived every run:
 
