@@ -195,7 +195,7 @@ specification (Reset) and of the constraints against the integration notes
      - high
      - The fix of R4-1 fed the asynchronous ``axi_rst_n`` pin to the D inputs of BVALID and RVALID outside a synchronizer, so a reset that fell in their sampling window could leave either metastable at its pin (sign-off's crossing check on run 15).
      - ``axi_rst_n`` is synchronous to ``axi_clk``. Both modes' constraints give it the AXI input budget with setup and hold checks, and the timing views carry its arcs.
-     - sign-off's crossing and slack checks, and the bench's check that ``axi_rst_n`` changes only after an ``axi_clk`` edge
+     - sign-off's crossing and slack checks, and the testbench's check in every run that fails when ``axi_rst_n`` changes in an odd cycle, away from an ``axi_clk`` edge
      - open: no layout with it has reached sign-off
    * - R4-2
      - high
