@@ -105,6 +105,14 @@ fail in ``axi_reset`` with the fall of its first held-response reset moved from
 cycle 1,246 to cycle 1,245, and in every run with the vectors of commit
 ``ca1f639``, whose power-up reset is released in cycle 15.
 
+The bench's AXI master still changes the other AXI inputs (valid, ready,
+address, data and strobes) in odd cycles too, for example in the ``axi`` run's
+accesses from both ``clk`` phases. That is also about 1,050 ps after an
+``axi_clk`` edge, outside the 840 ps input budget, and no check refuses it. In
+a zero-delay RTL simulation such a change acts as one made right after the
+edge, so no run's outcome depends on it, but those runs do not drive the AXI
+inputs as the integration notes allow.
+
 The twelve runs take about 13 s together on the RTL in Verilator, not
 counting the build. The model's self-test checks the reciprocal formula
 against exact rounding for all 33,550,336 pairs of segment width and offset.
