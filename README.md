@@ -151,10 +151,16 @@ Open:
   recorded anew, the hand-off views with the integration notes' arrivals,
   and one clean `make signoff` of the release commit, which now includes
   the ECO stage's second pass;
-- the ECO stage decides between swaps and rerouting on the flow's
-  constraints, which time `scan_en` from the clock edge with no minimum
-  delay; in run 15 three such hold misses at FF (-2.8 ps), which sign-off
-  does not time, sent it to its 103-minute rerouting path;
+- the ECO stage decides between swaps and rerouting without the hold
+  paths from `scan_en` (commit `15698d0`). The flow's constraints time
+  `scan_en` from the clock edge with no minimum delay, stricter than a
+  tester needs, and sign-off holds it constant in both modes, so the
+  stage only counts such misses in its report. In run 15 three of them
+  (-2.8 ps at FF) had sent it to its 103-minute rerouting path. The
+  integration notes give `scan_en` no timing budget of its own;
+- the bench's AXI master changes the AXI inputs other than `axi_rst_n` in
+  odd `clk` cycles too, about 1,050 ps after an `axi_clk` edge and outside
+  the 840 ps input budget, and no check refuses it (`doc/verification.rst`);
 - the ECO stage's rerouting path is slow on this revision: each detailed
   route of it iterates over the whole block (85 and 77 min for run 12's
   first two iterations, 66 min for run 14's first, on the earlier machine),
