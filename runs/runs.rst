@@ -61,6 +61,9 @@ Run Commit      Stage     clk WNS    clk TNS    Hold WNS   Overflow DRC   Area (
 15  abcd90b     droute    -32.1 ps   -32.7 ps   -10.8 FF   n/a      0     8,813 + 16,758 r15-axi-reset-skew.rst
 15  abcd90b     eco       -16.1 ps   -102.7 ps  +1.9 FF    n/a      0     8,843 + 16,758 r15-axi-reset-skew.rst
 15  4bdb881     eco       +3.2 ps    0.0 ps     +1.9 FF    n/a      0     8,843 + 16,758 r15-axi-reset-skew.rst
+16  ca1f639     groute    +3.4 ps    0.0 ps     +1.7 FF    0        n/a   8,813 + 16,758 r16-sync-axi-reset.rst
+16  15698d0     eco       +3.2 ps    0.0 ps     +0.7 FF    n/a      0     8,813 + 16,758 r16-sync-axi-reset.rst
+16  9f6c93d     signoff   +3.2 ps    0.0 ps     +0.7 FF    n/a      0     8,813 + 16,758 r16-sync-axi-reset.rst
 === =========== ========= ========== ========== ========== ======== ===== ============== ========================
 
-Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics. Run 5's final row comes from a detailed route bounded at two iterations on the command line, since the flow's unbounded route could not end within the session. Run 6's router ran to its own end, unbounded, and its final row is without the ECO stage. Its eco row is the ECO stage's Vt swaps on that routed database, with the route stage's wiring unchanged. Run 8's eco row is the ECO stage's Vt swaps on its routed database, written with the route stage's wiring although setup still missed (a copy of the stage's script with that condition forced), and its final database and whole sign-off come from that. Run 9 starts from run 8's placed database, whose inputs it shares, so it has no placement row of its own. Run 9's droute row is on the routed database's extracted parasitics, as the ECO stage reads them, before its swaps. Its first eco row is the ECO stage's rerouting path (repair, then a second detailed route), its second the stage with the clock and slew swaps, which kept the route stage's wiring. Its signoff row is sign-off's own figures on the final database (SIGNOFF PASS). Run 10 is ``make signoff`` from a clean checkout of commit ``76803d4`` (release 1.0): every stage from synthesis on, with the pinned thread counts, and it repeats run 9's figures at every stage; its signoff row holds for both sign-off configurations and their ``--release`` runs. Run 11 is ``make signoff`` from a clean checkout of commit ``a9b4e9d`` on main after release 1.0, whose flow equals release 1.0's; it repeats run 10's figures at every stage, and its signoff row holds for both configurations. Run 12 is ``make signoff`` in a clone of main for release 1.1: synthesis to placement at commit ``a497c09``, the tree stage on from commit ``4774e55`` (its record says why), with the spare cells in. Its ECO stage was stopped in its rerouting path's second detailed route (the first had stopped with DRT-1231), so it has no row after droute. Run 13 is ``make groute``, then ``make signoff``, in a fresh clone of commit ``6d77a38``, whose flow differs from run 12's only in the spare flops' clock pins, tied low. It ended with the machine's session in its detailed route's second iteration. Run 14 is ``make signoff`` in a clone of commit ``00532b5`` on a copy of run 13's build up to the tree stage, with 30 ps more hold margin at the register behind ``scan_in[16]`` in the global-route stage only. Its droute row is on the routed database's extraction as the ECO stage reads it, and its eco row is the ECO stage's third pass, with the launch-side clock swaps for hold, at commit ``ebc53c6``, which adds them (run 14's clone carried the same change uncommitted). Run 15 is ``make final`` in a fresh clone of main on a new machine, with the AXI reset change and the 30 ps crossing skew: synthesis to placement at commit ``db25885``, the tree stage on at ``abcd90b`` (its record says why). Its droute row is on the routed database's extraction as the ECO stage reads it. Its first eco row is the ECO stage's rerouting path, on its own extraction, and its second the stage's second pass of commit ``4bdb881``, run by hand on that database.
+Area is standard cells plus SRAMs. Overflow is the global placer's or router's. The detailed-route DRC count is the router's own: run 2's after its first iteration, when it was stopped in its second, and run 3's droute row after the third iteration of a first detailed route that stopped in its fourth. Run 3's final row comes from a second detailed route of the same global-routed database, bounded at two iterations, with hold at FF. Run 3's global-route figures are before any repair on global-route parasitics. Run 5's final row comes from a detailed route bounded at two iterations on the command line, since the flow's unbounded route could not end within the session. Run 6's router ran to its own end, unbounded, and its final row is without the ECO stage. Its eco row is the ECO stage's Vt swaps on that routed database, with the route stage's wiring unchanged. Run 8's eco row is the ECO stage's Vt swaps on its routed database, written with the route stage's wiring although setup still missed (a copy of the stage's script with that condition forced), and its final database and whole sign-off come from that. Run 9 starts from run 8's placed database, whose inputs it shares, so it has no placement row of its own. Run 9's droute row is on the routed database's extracted parasitics, as the ECO stage reads them, before its swaps. Its first eco row is the ECO stage's rerouting path (repair, then a second detailed route), its second the stage with the clock and slew swaps, which kept the route stage's wiring. Its signoff row is sign-off's own figures on the final database (SIGNOFF PASS). Run 10 is ``make signoff`` from a clean checkout of commit ``76803d4`` (release 1.0): every stage from synthesis on, with the pinned thread counts, and it repeats run 9's figures at every stage; its signoff row holds for both sign-off configurations and their ``--release`` runs. Run 11 is ``make signoff`` from a clean checkout of commit ``a9b4e9d`` on main after release 1.0, whose flow equals release 1.0's; it repeats run 10's figures at every stage, and its signoff row holds for both configurations. Run 12 is ``make signoff`` in a clone of main for release 1.1: synthesis to placement at commit ``a497c09``, the tree stage on from commit ``4774e55`` (its record says why), with the spare cells in. Its ECO stage was stopped in its rerouting path's second detailed route (the first had stopped with DRT-1231), so it has no row after droute. Run 13 is ``make groute``, then ``make signoff``, in a fresh clone of commit ``6d77a38``, whose flow differs from run 12's only in the spare flops' clock pins, tied low. It ended with the machine's session in its detailed route's second iteration. Run 14 is ``make signoff`` in a clone of commit ``00532b5`` on a copy of run 13's build up to the tree stage, with 30 ps more hold margin at the register behind ``scan_in[16]`` in the global-route stage only. Its droute row is on the routed database's extraction as the ECO stage reads it, and its eco row is the ECO stage's third pass, with the launch-side clock swaps for hold, at commit ``ebc53c6``, which adds them (run 14's clone carried the same change uncommitted). Run 15 is ``make final`` in a fresh clone of main on a new machine, with the AXI reset change and the 30 ps crossing skew: synthesis to placement at commit ``db25885``, the tree stage on at ``abcd90b`` (its record says why). Its droute row is on the routed database's extraction as the ECO stage reads it. Its first eco row is the ECO stage's rerouting path, on its own extraction, and its second the stage's second pass of commit ``4bdb881``, run by hand on that database. Run 16 is ``make final`` in a fresh clone of main on a new machine with ``axi_rst_n`` synchronous to ``axi_clk``: synthesis to the route stage at commit ``ca1f639``, the ECO stage on at ``15698d0``, and sign-off at ``9f6c93d`` (its record says why). Its eco row is the ECO stage's Vt swaps with the route stage's wiring, hold as in the final stage's report, and its signoff row is sign-off's own figures on the final database (SIGNOFF PASS of ``signoff/dmu.toml``).
