@@ -190,16 +190,16 @@ specification (Reset) and of the constraints against the integration notes
      - BVALID and RVALID were cleared by the synchronized AXI reset alone, so a waiting response stayed valid for two ``axi_clk`` edges that sample ``axi_rst_n`` low.
      - Each valid register is also cleared at every edge that samples ``axi_rst_n`` low. The slave's own state follows the synchronized reset.
      - bench run axi_reset, and the per-edge check in every bench run
-     - open: passes on the RTL (sign-off's bench check); the layout with it (run 15) has not reached sign-off
+     - closed: sign-off's bench check passes in run 16's sign-off, whose final database passes as a whole
    * - R4-3
      - high
      - The fix of R4-1 fed the asynchronous ``axi_rst_n`` pin to the D inputs of BVALID and RVALID outside a synchronizer, so a reset that fell in their sampling window could leave either metastable at its pin (sign-off's crossing check on run 15).
      - ``axi_rst_n`` is synchronous to ``axi_clk``. Both modes' constraints give it the AXI input budget with setup and hold checks, and the timing views carry its arcs.
      - sign-off's crossing and slack checks, and the testbench's check in every run that fails when ``axi_rst_n`` changes in an odd cycle, away from an ``axi_clk`` edge
-     - open: no layout with it has reached sign-off
+     - closed: sign-off's crossing and slack checks pass on run 16's final database
    * - R4-2
      - high
      - The paths between ``clk`` and ``axi_clk`` were timed at zero pin-to-pin skew, and the Liberty views have no arc between the two clock pins, so no timer checked the skew that the chip leaves.
      - The integration notes allow 30 ps each way, and both modes' constraints add it to the crossing paths' setup and hold uncertainty.
-     - sign-off's slack check and ``make crossing-slack`` (run 15)
-     - open: run 15 has not reached sign-off
+     - sign-off's slack check and ``make crossing-slack``
+     - closed: both pass on run 16's final database

@@ -156,6 +156,76 @@ The timing check's worst hold at FF, +0.7 ps, is the same in both modes.
 Run 15's figures are those of its final report in its record, on the
 flow's constraints.
 
+Crossing paths
+--------------
+
+``make crossing-slack`` on the final database and the parasitics of its
+sign-off run, with the 30 ps of pin-to-pin skew each way that the
+constraints add to these paths. Worst slack in ps, with the endpoint
+count (39 from ``axi_clk`` into ``clk``, 43 from ``clk`` into
+``axi_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - axi_clk to clk setup
+     - axi_clk to clk hold
+     - clk to axi_clk setup
+     - clk to axi_clk hold
+   * - func
+     - SS
+     - +287.6
+     - +90.5
+     - +283.8
+     - +32.0
+   * - func
+     - TT
+     - +460.0
+     - +39.1
+     - +434.0
+     - +11.6
+   * - func
+     - FF
+     - +555.9
+     - +6.6
+     - +517.2
+     - +2.8
+   * - shift
+     - SS
+     - +9,445.8
+     - +90.5
+     - +9,442.0
+     - +32.0
+   * - shift
+     - TT
+     - +9,618.2
+     - +39.1
+     - +9,592.2
+     - +11.6
+   * - shift
+     - FF
+     - +9,714.1
+     - +6.6
+     - +9,675.4
+     - +2.8
+
+The worst setup endpoints are ``u_config.command_write`` and
+``u_axi_slave.r_data``, the worst hold endpoints
+``u_config.command_address[5]`` and ``u_axi_slave.request_write``. The
+thinnest figure is the hold into
+``u_axi_slave.request_write`` at FF, +2.8 ps after the 30 ps of skew.
+
+Project checks
+--------------
+
+On the final database, each passed: the floorplan check, the layout
+check (SLVT 14.08% of the cells without spares), the four-state reset
+simulation (12 of 12 outputs known), the write-hold proof, the scan shift
+simulation (17 of 17 chains) and ``make crossing-slack``. The TT leakage
+of the cells is 170.52 uW, and the SRAMs' 773.4 uW (estimate).
+
 Vt-recovery ECO
 ---------------
 
