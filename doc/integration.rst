@@ -86,9 +86,9 @@ repeaters, the clock gates' tree, so the pin presents one buffer input
 your clock driver only by that driver's own delay into this load.
 ``axi_clk`` already has its delay chain's first buffer at its pin.
 ``make clock-latency`` reads the mean register arrival with the
-constraints' BUFx4 and with a BUFx24 on the clock pins. On run 14's final
-database, the first release 1.1 candidate to pass sign-off's run of
-``signoff/dmu.toml``, with that run's parasitics:
+constraints' BUFx4 and with a BUFx24 on the clock pins. On run 16's final
+database, which passes sign-off's run of ``signoff/dmu.toml``, with that
+run's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -97,24 +97,25 @@ database, the first release 1.1 candidate to pass sign-off's run of
      - ``clk`` mean SS / TT / FF (ps)
      - ``axi_clk`` mean SS / TT / FF (ps)
    * - BUFx4 (the constraints')
-     - 374.2 / 292.2 / 249.6
-     - 392.2 / 296.8 / 245.8
+     - 385.3 / 297.7 / 251.3
+     - 392.3 / 296.7 / 245.7
    * - BUFx24
-     - 368.8 / 288.9 / 247.1
-     - 389.3 / 295.0 / 244.6
+     - 380.0 / 294.4 / 248.8
+     - 389.3 / 294.8 / 244.4
 
-A driver from BUFx4 to BUFx24 moves the ``clk`` arrival by 5.4 ps at SS
-and the ``axi_clk`` arrival by 2.9 ps, the same for gated and free
+A driver from BUFx4 to BUFx24 moves the ``clk`` arrival by 5.3 ps at SS
+and the ``axi_clk`` arrival by 3.0 ps, the same for gated and free
 registers, since both trees hang on the root buffer. Against release 1.0
-the ``clk`` arrival is later by 64.0 ps at SS (sign-off's BUFx4 figure,
+the ``clk`` arrival is later by 75.1 ps at SS (sign-off's BUFx4 figure,
 310.2 ps then); a timing run of run 14's routed database shows the root
 buffer, three delay buffers and four alignment buffers ahead of the
 register trunk. The port budgets count from the mean arrival, so they
 move with it. At SS the registers' arrivals run from
-334.8 to 451.4 ps (``clk``) and 390.3 to 393.4 ps (``axi_clk``), with
-BUFx4. Release 1.1's views and their latency files are not yet built from
-a signed-off database; until they are, the table above, of release 1.0,
-stands for the views that you have.
+345.2 to 443.1 ps (``clk``) and 390.6 to 393.8 ps (``axi_clk``), with
+BUFx4. Release 1.1's views are built by ``make handoff`` from run 16's
+Vt-recovery ECO database, which passes sign-off (``signoff/dmu_vt.toml``),
+and ``make handoff-check`` passes on them. They become release 1.1's views
+with its release run.
 
 Resets
 ------

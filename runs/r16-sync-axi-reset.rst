@@ -224,11 +224,58 @@ On the final database, each passed: the floorplan check, the layout
 check (SLVT 14.08% of the cells without spares), the four-state reset
 simulation (12 of 12 outputs known), the write-hold proof, the scan shift
 simulation (17 of 17 chains) and ``make crossing-slack``. The TT leakage
-of the cells is 170.52 uW, and the SRAMs' 773.4 uW (estimate).
+of the cells is 170.52 uW, and the SRAMs' 773.4 uW (estimate). The
+clock-slew check passed at every clock pin within 70 ps in both modes at
+SS, TT and FF. ``make clock-latency`` gives a mean ``clk`` register
+arrival at SS of 385.3 ps with the constraints' BUFx4 on the clock pins
+and 380.0 ps with a BUFx24 (``axi_clk``: 392.3 and 389.3 ps).
+
+``make handoff`` built the views from the Vt-recovery ECO's database and
+``make handoff-check`` passed: abstract (998 pins, supplies on M9), SPEF
+at each corner, and the SS, TT and FF models in a wrapper against the
+port budgets, the AXI reset among them:
+
+.. code-block:: text
+
+   PASS  ss   axi in                   setup 486.8, hold 92.3 ps, judged
+   PASS  ss   axi reset                setup 567.5, hold 138.4 ps, judged
 
 Vt-recovery ECO
 ---------------
 
-``make vt_eco`` on the final database ended without error. Its sign-off
-(``signoff/dmu_vt.toml``) and the project's checks had not ended when this
-record was written.
+``make vt_eco`` on the final database, then ``signoff run
+signoff/dmu_vt.toml --record -j 8`` on its result:
+
+.. code-block:: text
+
+   PASS  frozen       24 of 24 items passed, 493 s
+   PASS  drc          3 of 3 items passed, 1488 s
+   SIGNOFF PASS dmu_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final database
+     - After the Vt-recovery ECO
+   * - setup at SS
+     - +3.2 ps
+     - +3.3 ps
+   * - hold at FF
+     - +0.7 ps
+     - +0.7 ps
+   * - cells' leakage at TT (``make leakage``)
+     - 170.52 uW
+     - 139.66 uW
+   * - RVT, SLVT of the cells without spares (``make check-layout``)
+     - 58.79%, 14.08%
+     - 70.54%, 8.95%
+   * - power on the workload at TT
+     - 81.5 mW
+     - 81.2 mW
+
+The layout check with the Vt-recovery floor passed on the ECO's database.
+
+The clock-slew and crossing-slack checks of the ECO's database were
+started after its sign-off and had not ended when this record was
+written.

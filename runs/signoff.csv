@@ -16,17 +16,17 @@ dmu,timed_endpoints,46154
 dmu,wire_length_um,660873
 dmu_vt,bench_latency_cycles,48
 dmu_vt,bench_pixels_per_cycle,1
-dmu_vt,cell_area_um2,8775.53
+dmu_vt,cell_area_um2,8812.78
 dmu_vt,core_area_um2,43689
 dmu_vt,die_area_um2,45814.7
-dmu_vt,excepted_endpoints,8
-dmu_vt,exceptions,10
-dmu_vt,hold_slack_ns,0.001931
-dmu_vt,max_delays_ns,2.5254
+dmu_vt,excepted_endpoints,4
+dmu_vt,exceptions,6
+dmu_vt,hold_slack_ns,0.000684
+dmu_vt,max_delays_ns,0.8418
 dmu_vt,period_ns,0.8418
-dmu_vt,power_mw,80.8771
-dmu_vt,setup_slack_ns,0.004455
-dmu_vt,synth_cells,48749
-dmu_vt,timed_endpoints,46146
-dmu_vt,vt_eco_leakage_mw,0.900983
-dmu_vt,wire_length_um,667282
+dmu_vt,power_mw,81.2494
+dmu_vt,setup_slack_ns,0.003305
+dmu_vt,synth_cells,49257
+dmu_vt,timed_endpoints,46154
+dmu_vt,vt_eco_leakage_mw,0.918804
+dmu_vt,wire_length_um,660873

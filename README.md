@@ -34,28 +34,33 @@ paths between `clk` and `axi_clk` are timed with 30 ps of skew between the
 two pins, either way, which the integration notes allow the chip (commit
 `db25885`).
 
-**Release 1.1 is not signed off.** Run 14 (`runs/r14-scan-hold.rst`), the
-revision without the two changes, passed sign-off of its final database
-(SIGNOFF PASS of `signoff/dmu.toml`), but its Vt-recovery ECO's sign-off,
-the project's checks after it and the hand-off views were lost with the
-machine before they ended. Run 15 (`runs/r15-axi-reset-skew.rst`) is the
-revision with the two changes, from an empty build on a new machine. Its
-tree stage needed two fixes (commits `a7699b5` and `abcd90b`), and from
-there it ran with no overflow at global route (setup +3.4 ps at SS, hold
-+1.7 ps at FF after repair, crossing paths included) and a detailed route
-with no violation in 1 h 27 min. The ECO stage's swaps left three hold
-misses at FF on `scan_en` paths, which only the flow's constraints time,
-so it rerouted (clean, 103 min) and ended at -16.1 ps of setup at SS. A
-second pass of Vt swaps on that database, which commit `4bdb881` makes
-part of the stage, closed timing with the wiring kept: setup +3.2 ps at
-SS, hold +1.9 ps at FF, port registers 35.9 ps from the mean. It was run
-by hand on run 15's database, and the final stage rerun on it.
-Sign-off of that final database FAILS one check, crossings: BVALID and
-RVALID sampled `axi_rst_n`, which run 15's constraints still treated as
-asynchronous, and sign-off read that as an unfinished synchronizer. Every
-other check passed. Commit `b7a1fbd` makes `axi_rst_n` synchronous to
-`axi_clk`, so no crossing entry names it any more. No layout of that
-commit or a later one has reached sign-off yet.
+**Release 1.1's final database is signed off; its release run is still
+to be made.** Run 16 (`runs/r16-sync-axi-reset.rst`) is `make final` from
+an empty build on a new machine with the current RTL and constraints. Its
+ECO stage closed timing by Vt swaps with the route stage's wiring, and
+`signoff run signoff/dmu.toml` gave SIGNOFF PASS on its final database,
+crossings included (setup +3.2 ps at SS, hold +0.7 ps at FF, port
+registers 36.7 ps from the mean, clock slew 55.7 ps, IR drop 1.85%).
+The crossing paths' worst slack, each way in both modes at SS, TT and
+FF, is in its record; the thinnest is +2.8 ps of hold at FF into the
+slave, with the 30 ps of pin skew. `signoff run signoff/dmu_vt.toml`
+gave SIGNOFF PASS on its Vt-recovery ECO's database, which takes the cells' TT leakage from
+170.52 to 139.66 uW (18.1%), with RVT at 70.54% and SLVT at 8.95% of the
+cells without spares. Every project check run on the final database
+passed (floorplan, layout, leakage, clock slew, crossing slack, clock
+latency, four-state reset, write-hold proof, scan shift), and on the ECO's
+database the layout and leakage checks and `make handoff-check` on its
+views passed. The clock-slew and crossing-slack checks of the ECO's
+database had not ended when this was written. Still to be made: one
+clean `make signoff` of the release commit, and the tag.
+
+Runs 14 and 15 came before (`runs/r14-scan-hold.rst`,
+`runs/r15-axi-reset-skew.rst`). Run 15's final database failed sign-off's
+crossing check alone, because BVALID and RVALID sampled `axi_rst_n`,
+which its constraints still treated as asynchronous. No ECO script or
+metal patch outside the flow's stages was made for run 15's database:
+the ECO stage's rerouting path and its second pass of swaps (commit
+`4bdb881`) stay part of the stage, and run 16 needed neither.
 
 Run 10 repeats run 9 (`runs/r09-useful-skew.rst`): the stage logs are
 equal but for run times and paths, and so are the router's counts, the ECO
@@ -74,7 +79,8 @@ Figures come from run 10's `make signoff` at commit `76803d4`
 (`runs/r10-release.rst`): its final database and `signoff run
 signoff/dmu.toml` on it, and its Vt-recovery ECO database and `signoff run
 signoff/dmu_vt.toml` on that, unless noted. They equal run 9's. The bench,
-coverage and mutant figures come from the same sign-off run.
+coverage and mutant figures come from the same sign-off run. Release 1.1's figures
+from run 16 are in its record (`runs/r16-sync-axi-reset.rst`).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -145,12 +151,8 @@ Open:
   completed a route on run 9 for the first time (2 h 22 min, no violation)
   but ended 6 ps worse than the swaps alone; the final database does not
   use it;
-- release 1.1 is not signed off; see the section above and run 15's
-  record for how far its runs got. Still to be made: both sign-off
-  configurations on one database of the release commit, `runs/signoff.csv`
-  recorded anew, the hand-off views with the integration notes' arrivals,
-  and one clean `make signoff` of the release commit, which now includes
-  the ECO stage's second pass;
+- release 1.1 has no release run yet: see the section above and run
+  16's record;
 - the ECO stage decides between swaps and rerouting without the hold
   paths from `scan_en` (commit `15698d0`). The flow's constraints time
   `scan_en` from the clock edge with no minimum delay, stricter than a
@@ -174,7 +176,7 @@ Open:
   chip must assert and release it from a register on `axi_clk` within the
   AXI inputs' 840 ps (DMU integration notes, Resets). Its setup and hold
   at the synchronizer and at BVALID and RVALID are timed in both modes,
-  but no routed database with these constraints has been signed off;
+  and run 16's sign-off passes them;
 - in release 1.0, the clock trees' own inputs exceed 60 ps (up to 222.5 ps
   at TT at leaf buffer inputs behind level-5 buffers at the SRAM columns'
   edges, and 107.9 ps at the clock gates of the green reciprocal tables,
