@@ -276,6 +276,5 @@ signoff/dmu_vt.toml --record -j 8`` on its result:
 
 The layout check with the Vt-recovery floor passed on the ECO's database.
 
-The clock-slew and crossing-slack checks of the ECO's database were
-started after its sign-off and had not ended when this record was
-written.
+The clock-slew and crossing-slack checks passed on the ECO's database
+and its sign-off run's parasitics as well.

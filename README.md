@@ -49,9 +49,8 @@ gave SIGNOFF PASS on its Vt-recovery ECO's database, which takes the cells' TT l
 cells without spares. Every project check run on the final database
 passed (floorplan, layout, leakage, clock slew, crossing slack, clock
 latency, four-state reset, write-hold proof, scan shift), and on the ECO's
-database the layout and leakage checks and `make handoff-check` on its
-views passed. The clock-slew and crossing-slack checks of the ECO's
-database had not ended when this was written. Still to be made: one
+database the layout, leakage, clock-slew and crossing-slack checks and
+`make handoff-check` on its views passed. Still to be made: one
 clean `make signoff` of the release commit, and the tag.
 
 Runs 14 and 15 came before (`runs/r14-scan-hold.rst`,
